@@ -1,0 +1,53 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each reviewer worked concrete cases through one class of failure: ordinary
+operation, limits, errors and mode changes, and the budgets. Every finding is
+listed with its failing case, the fix now in the specification, and the
+testbench run or flow run that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 3 30 8 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Configuration (noise 100), channel and three groups of one slot, then noise 500. Only the reciprocal and gains were recomputed, so with g11 = g22 = 1000 and g12 = 0 the solver formed z/2045 instead of z/1500 and the LLRs lost bit-exactness.
+     - high
+     - The terms SRAM keeps only the bare Gram entries. The solver adds the slot's noise to the diagonal when it loads a pair, off the loop. A configuration recomputes the reciprocal and the demapper factors from the stored entries.
+     - Bench run ``case=noise_change``: configuration, channel, three groups, new noise, three groups, and a slot whose configuration follows its channel, bit-exact to the model.
+   * - 2
+     - Nine detectors carry 12 resource blocks. In time order, 12 blocks rotate through 8 channel slots and need a Gram frame each symbol, 261.3 cycles a subcarrier-symbol, breaking the plan's 256 and its 261.
+     - high
+     - The last step's update passes carry the next group's first inner products, so a group takes 992 cycles. The budget is derived for the busiest detector (at most 12 data symbols a slot, 289 cycles allowed). The plan needs 253.3, and the goal is 261.
+     - Bench run ``case=workload``: 12 blocks in time order with channel reloads and configurations, ``FIGURE cycles_per_re`` against 261 and the cycles a slot against 500,000.
+   * - 3
+     - Two symbol packets of slot 2, then a configuration of slot 2. The configuration waits for the open group, which only a fourth packet or another slot could close, so ``s_axis_tready`` stays low until reset.
+     - high
+     - Any header that is not a symbol packet of the open group's slot and symbol closes the group before it is judged. A symbol packet carries a close flag for the last packet before a pause.
+     - Bench run ``case=short_groups``: two packets, a configuration and two more of one slot, and a stream that ends on a three-packet group, with a bound on the time to its last ``tlast``.
+   * - 4
+     - Clock-gate insertion turns ``if (reset) error <= 0; else if (bad) error <= 1;`` into a gate on ``bad``, so ``packet_error`` survives a reset. The gates' test enables are tied low, so gated registers would not shift.
+     - high
+     - The enable of a gate in front of registers with a synchronous reset includes that reset. The flow connects every gate's test enable to ``scan_en``.
+     - Gate simulation of every bench run on the synthesized and final netlists (``case=reset`` among them), the four-state reset simulation and the scan shift simulation.
+   * - 5
+     - ``rst_n`` falls before edge 1. The ports accept beats until edge 4, and those beats are then lost. A pulse shorter than a clock period is never seen.
+     - medium
+     - The port handshake registers take the unit reset of the logic behind them. The specification gives the three-cycle latency, a minimum low time of four cycles, and that a reset discards everything in flight.
+     - Bench run ``case=reset``: reset in mid-packet on both streams, an assertion that no handshake occurs while the reset is in effect, and a transfer on each port in the first cycle after it ends.
+   * - 6
+     - At two lanes a lane holds 16 antennas, so eight slots need 512 channel words in a 256-word macro and the residual needs 128 words in a 64-word macro.
+     - medium
+     - LANES = 4 is the only size built. Two lanes would need 496 cycles a subcarrier-symbol against 289.
+     - The first full-size synthesis at LANES = 4, whose cell count is in ``runs/``.
+   * - 7
+     - ``cells = 100000`` lets the synthesized netlist reach 150,000 cells, which would not fit an outline sized for 50,000.
+     - medium
+     - No change. The setting is a ceiling of twice the estimate, because synthesis settings alone move the count by half. The outline is set from the first full-size synthesis at 53% utilization.
+     - The placed cell count in ``runs/`` and the utilization check of the floorplan script in CI.

@@ -1,0 +1,479 @@
+Linlithgow-MUD detector specification
+=====================================
+
+The detector equalizes the uplink of 32 receive antennas and 8 users by MMSE
+two-coordinate descent and writes 6-bit max-log LLRs. It is one flat ASAP7
+hard macro, level ``mud``, top module ``mud_top``, clocked at 1.0 GHz.
+
+Users are paired as (0,1), (2,3), (4,5) and (6,7). Each subcarrier-symbol
+starts from a zero estimate and a residual equal to the received vector, and
+runs four iterations of four pair steps. A pair step forms
+``z = H_B^H r + G_B s_B``, solves ``s_B' = (1/gamma) adj(G_B + sigma2 I) z``,
+and updates ``r = r - H_B (s_B' - s_B)`` over all 32 antennas before the next
+pair starts. This is the algorithm of "Low-Complexity 2-Coordinates Descent
+for Near-Optimal MMSE Soft-Output Massive MIMO Uplink Data Detection",
+section III-B, equations 10 to 15. After the last step, a max-log demapper
+forms the LLRs of equation 5 with the norm-based gain of the same section.
+Constellations and bit labels are those of 3GPP TS 38.211, section 5.1.
+
+The ports, packet formats and ordering rules are given in the interface
+specification (``doc/interface.rst``).
+
+Throughput
+----------
+
+A pair step needs 64 complex multiplies for the inner product and 64 for
+the residual update. A subcarrier-symbol therefore needs 16 x 128 = 2,048,
+less the 128 of the last update, which is never needed. Four lanes of two
+complex multipliers give 8 a cycle, so a group of four subcarrier-symbols
+takes 992 cycles, or 248 cycles each.
+
+The carrier has 273 resource blocks, so nine of the 24 detectors carry 12.
+Eight layers need a double-symbol DMRS (3GPP TS 38.211, section 6.4.1.1.3),
+so a slot carries at most 12 data symbols. The busiest detector has
+12 x 12 x 12 = 1,728 subcarrier-symbols in each 0.5 ms slot of 500,000
+cycles, which allows 289 cycles each. The worst arrival order is time
+order, in which 12 resource blocks rotate through 8 channel slots and every
+block's channel is loaded and its Gram frame run once a symbol. One block
+and symbol is then three groups and one Gram frame, 3 x 992 + 64 = 3,040
+cycles for 12 subcarrier-symbols, or 253.3 cycles each. A configuration
+packet costs no lane time, because its terms are computed while groups run.
+The sustained figure of the testbench's workload (``FIGURE cycles_per_re``)
+must not exceed 261, which is the planned 256 plus 2%. It is counted from
+the last output beat of the first group to the last output beat of the
+stream, divided by the subcarrier-symbols output in between.
+
+LANES = 4 is the only size built. Two lanes would need 496 cycles a
+subcarrier-symbol, and three do not divide 32 antennas.
+
+Schedule
+--------
+
+Antenna ``a`` belongs to lane ``a mod 4`` at local index ``k = a div 4``
+(0 to 7). Every lane holds eight antennas of every subcarrier.
+
+A *pass* is eight cycles in which every lane handles its eight antennas of
+one subcarrier, one antenna a cycle, reading one residual word and using
+both complex multipliers. A *step* is one pair update for the four
+subcarriers of a group, and is eight passes: inner products for
+subcarriers A, B, C and D, then residual updates for A, B, C and D. A group
+runs 16 steps, pairs 0, 1, 2, 3 in each of four iterations. The update
+passes of the last step are never needed, so the next group's first inner
+product passes take their place, and groups follow each other every 124
+passes (992 cycles).
+
+.. table:: Pass sequence of one step (cycle 0 is the first read of the step)
+
+   ======  ===============  =========================================
+   cycles  pass             lane work
+   ======  ===============  =========================================
+   0-7     inner product A  ``conj(h_1) r``, ``conj(h_2) r``, summed
+   8-15    inner product B  as A
+   16-23   inner product C  as A
+   24-31   inner product D  as A
+   32-39   update A         ``r -= h_1 d_1 + h_2 d_2``, written back
+   40-47   update B         as A
+   48-55   update C         as A
+   56-63   update D         as A
+   ======  ===============  =========================================
+
+The step's eight channel words of a lane (antennas ``k`` = 0 to 7 of the
+pair) are read from the channel SRAM during inner-product pass A, one a
+cycle, and kept in the lane's channel word buffer for the other seven
+passes. The channel SRAM is otherwise free for ingress writes, which wait
+while the lane reads.
+
+Pair loop
+~~~~~~~~~
+
+The pair loop runs from the last residual read of an inner-product pass to
+the new delta of that subcarrier registered in every lane. The update pass
+of the same subcarrier reads its first antenna 24 cycles later. The loop is
+allowed 15 cycles. The remaining 9 cycles cover the lane's read issue and
+are not a reserve. The stage plan is below, counted from the cycle in which
+the last residual read is issued (cycle 0). An assertion in the RTL checks
+the bound on every pass.
+
+.. table:: Pair loop stages
+
+   ======  ===================================================================
+   cycles  stage
+   ======  ===================================================================
+   1       residual SRAM read data registered in the lane
+   2-4     complex multiply, 12 x 16 bits, in three stages
+   5       lane accumulation closes
+   6       lane result registered at the reduction tree beside the solver
+   7-8     four-lane sum, plus ``G_B s_B``, which is formed during the pass
+   9-11    normalization of ``z`` and adjugate multiply
+   12-13   scaling shift, multiply by the reciprocal mantissa, round, saturate
+   14      delta formed, new estimate stored
+   15      delta registered at every lane
+   ======  ===================================================================
+
+Gram frame
+~~~~~~~~~~
+
+When a channel packet for a slot is complete, the sequencer runs one Gram
+frame of 64 cycles for that slot between groups. In it each lane reads its
+32 channel words of the slot, two cycles a word, and forms ``|h_1|^2``,
+``|h_2|^2`` and ``conj(h_1) h_2`` for each pair. The reduction tree sums the
+lanes, pair 0 first, and the term unit stores the bare Gram entries. The
+term unit then computes, pair by pair, the determinant and its reciprocal,
+and after all four reciprocals the demapper factors of the eight users. A
+Gram frame can start in the free update half of a group's last step, so it
+costs 64 cycles and not 96. A configuration packet starts the same
+computation from the stored Gram entries, with no Gram frame.
+
+A group of a slot whose terms are being computed starts only once the
+reciprocal of pair 0 is stored. The term unit finishes each later pair's
+reciprocal before that pair's first step.
+
+Numbers
+-------
+
+All arithmetic is on integers. Three functions are used, and the model and
+the RTL each have one implementation of them.
+
+``rnd(x, n)``
+   ``x / 2^n`` rounded to nearest, ties away from zero. For ``n = 0`` it is
+   ``x``.
+
+``sat(x, w)``
+   ``x`` clamped to ``[-(2^(w-1) - 1), 2^(w-1) - 1]``. The range is
+   symmetric, so a negated value never overflows.
+
+``divr(a, b)``
+   ``floor((2a + b) / (2b))`` for ``a >= 0`` and ``b > 0``, the quotient
+   rounded to nearest with ties up.
+
+``rs(x, n, w)`` is ``sat(rnd(x, n), w)``. ``bitlen(x)`` is the number of
+bits of a positive integer (``bitlen(1) = 1``).
+
+Formats
+~~~~~~~
+
+Let ``H`` and ``Y`` be the channel and the received samples in natural
+units. The ingress values are ``h = H x 2^9`` and ``y = Y x 2^8`` as 12-bit
+signed I and Q. The samples are scaled one bit lower than the channel
+because a sample sums eight users. Full scale is then about four standard
+deviations of a sample at unit channel and symbol energy. The estimate ``s``
+is held as ``s_true x 2^11``.
+
+.. table:: Number formats
+
+   ===================  ====================  =====================================
+   quantity             width (bits)          scale
+   ===================  ====================  =====================================
+   ``h``                12 signed, I and Q    natural x 2^9
+   ``y``                12 signed, I and Q    natural x 2^8
+   residual ``r``       16 signed, I and Q    ``y`` x 4, initial value ``4 y``
+   noise field ``N``    16 unsigned           regularizer ``sr = N x 2^8``
+   ``g11``, ``g22``     29 unsigned           ``sum |h|^2`` over 32 antennas
+   ``g12``              30 signed, I and Q    ``sum conj(h_1) h_2``
+   ``z``                38 signed, I and Q    ``h r``
+   ``z'``               24 signed             ``z`` shifted by the pair's ``e``
+   ``A11``, ``A22``     18 signed             normalized adjugate diagonal
+   ``B``                18 signed, I and Q    normalized adjugate off-diagonal
+   ``gn``               34 signed             normalized determinant
+   ``m``                18 unsigned           reciprocal mantissa
+   ``p``                6 unsigned            ``bitlen(gn)``
+   ``e``                4 unsigned            pair normalization shift
+   ``w``                43 signed, I and Q    ``A z'``
+   ``v``                26 signed, I and Q    ``w`` scaled by ``p``
+   estimate ``s``       16 signed, I and Q    ``s_true x 2^11``
+   delta ``d``          17 signed, I and Q    ``s_new - s_old``
+   ``F``                16 unsigned           demapper scale
+   ``R``                16 unsigned           demapper weight
+   ``u``                16 signed             level units x 2^8
+   ``D``                22 signed             distance difference
+   LLR                  6 signed              ``L / 8``, -31 to 31
+   ===================  ====================  =====================================
+
+The widths were set from the model's statistics, which
+``model/widths.py`` prints. It draws i.i.d. unit-variance channels and QAM
+symbols at 0 to 30 dB in steps of 2 dB (SNR ``1 / sigma2``), quantizes
+``h``, ``y`` and ``N`` as above, and gives the mean squared error of the
+model's estimates next to that of floating-point two-coordinate descent with
+four iterations, the same pairs and order and unquantized inputs. The error
+of floating-point MMSE (equation 4 of the reference) is printed for
+information only, because four iterations do not reach it at high SNR even
+in floating point. The script also prints the share of clipped samples and
+of saturated LLRs at each SNR, and the peak magnitude of each intermediate
+against its width with the number of saturations, for these draws and for
+full-scale inputs. With ``--check`` it fails when the model's error is more
+than 0.5 dB above that of the floating-point descent at any SNR, or when an
+intermediate that is not saturated by its formula exceeds its width.
+
+Gram terms
+~~~~~~~~~~
+
+For pair ``t`` with users ``1 = 2t`` and ``2 = 2t + 1`` the Gram frame forms,
+over all 32 antennas and at full width::
+
+   g11 = sum(hr1^2 + hi1^2)          g22 = sum(hr2^2 + hi2^2)
+   g12 = sum(conj(h1) h2)            (I: hr1 hr2 + hi1 hi2, Q: hr1 hi2 - hi1 hr2)
+
+The term unit computes from the slot's noise field, with ``sr = N x 2^8``::
+
+   c11 = g11 + sr        c22 = g22 + sr
+   e   = max(0, bitlen(max(c11, c22)) - 16)      (e = 0 when both are 0)
+   A11 = rnd(c22, e)     A22 = rnd(c11, e)
+   B   = -rnd(g12, e)    (I and Q separately)
+   gn  = A11 A22 - (BI^2 + BQ^2),  and gn = 1 if that is not positive
+   p   = bitlen(gn)
+   m   = min(2^18 - 1, divr(2^(p + 17), gn))
+
+For each user ``u`` of the pair, with its modulation's ``K`` and ``Nm``
+(QPSK 5793 and 2, 16-QAM 12953 and 10, 64-QAM 26545 and 42; ``K`` is
+``sqrt(Nm) x 2^12`` rounded)::
+
+   F = min(65535, divr(K (g_uu + sr), 2 g_uu)),   F = 65535 if g_uu = 0
+   R = min(65535, divr(g_uu x 2^9, sr Nm)),       R = 65535 if sr = 0
+
+A pair with a zero channel column and noise field 0 has ``gn = 0``, which
+is clamped to 1, and gives a zero estimate for both of its users. The noise
+field is 0 after reset, so a slot loaded without a configuration packet can
+meet this case.
+
+The solver recomputes ``A11``, ``A22`` and ``B`` from the stored bare
+entries, the slot's current noise field and the stored ``e`` each time it
+loads a pair, so no stored term but ``e``, ``p``, ``m``, ``F`` and ``R``
+depends on the noise variance.
+
+Pair step
+~~~~~~~~~
+
+For subcarrier ``j`` and pair ``t``, with ``s`` the pair's estimates before
+the step (zero in the first iteration)::
+
+   q  = sum over 32 antennas of conj(h_u) r          (full width, u = 1, 2)
+   z1 = q1 + rnd(g11 s1 + g12 s2, 10)
+   z2 = q2 + rnd(conj(g12) s1 + g22 s2, 10)          (I and Q each rounded)
+   z' = rs(z, e, 24)
+   w1 = A11 z1' + B z2'
+   w2 = conj(B) z1' + A22 z2'
+   v  = rs(w, p - 20, 26)           if p >= 20
+   v  = sat(w x 2^(20 - p), 26)     if p < 20
+   s_new = rs(v m, 27, 16)
+   d  = s_new - s
+
+The residual update of every antenna is::
+
+   r = sat(r - rnd(h1 d1 + h2 d2, 10), 16)             (I and Q each)
+
+Complex products are formed in full: the I part of ``a b`` is
+``aI bI - aQ bQ`` and its Q part ``aI bQ + aQ bI``; each rounding applies to
+the whole sum shown.
+
+Demapper
+~~~~~~~~
+
+The demapper uses the final estimate ``s`` of each user and its ``F`` and
+``R``::
+
+   u = rs(sI F, 14, 16) and rs(sQ F, 14, 16)
+
+The I value carries bits 0, 2 and 4 of the user's symbol and the Q value
+bits 1, 3 and 5. For each bit, ``l0`` is the level nearest to ``u / 256``
+among those whose label has the bit at 0, and ``l1`` likewise for 1. The
+levels are the integers of 3GPP TS 38.211, section 5.1, before
+normalization.
+
+.. table:: Levels of one dimension and their bits
+
+   ==========  ================  ============================================
+   modulation  bits              level
+   ==========  ================  ============================================
+   QPSK        b0                ``1 - 2 b0``
+   16-QAM      b0, b2            ``(1 - 2 b0)(2 - (1 - 2 b2))``
+   64-QAM      b0, b2, b4        ``(1 - 2 b0)(4 - (1 - 2 b2)(2 - (1 - 2 b4)))``
+   ==========  ================  ============================================
+
+Then::
+
+   D   = (l1 - l0)(2u - 256 (l0 + l1))
+   LLR = rs(R D, 20, 6)
+
+``D`` is the difference of the squared distances, so a tie between two
+levels of one subset does not change it. The LLR is ``L / 8``, where ``L``
+is the max-log value of equation 5 of the reference. A positive LLR means
+that the bit is more likely 1, as in that equation.
+
+Memories
+--------
+
+.. table:: Memories
+
+   ============  =======================  ========  =====  ==============================
+   use           macro                    ports     count  contents
+   ============  =======================  ========  =====  ==============================
+   channel       ``fakeram_256x64``       1RW       4      8 slots x 4 pairs x 8 antennas
+   residual      ``fakeregfile_64x64``    1R1W      4      2 halves x 4 subcarriers x 8
+   symbols       ``fakeram_256x128``      1RW       1      8 buffers x 4 subcarriers x 8
+   terms         ``fakeram7_128x64``      1RW       1      8 slots x 4 pairs x 4 words
+   ============  =======================  ========  =====  ==============================
+
+Read data is taken from the macro output in the cycle after the read and
+registered there. A single-port macro never sees a read and a write in one
+cycle, and the residual macro never reads and writes one address in one
+cycle. The shipped models of two of these macros do not match their LEF
+pins, so the project has its own models of all four. Their Liberty files are
+typical only, so timing derates them by 10% and every figure that rests on
+them is an estimate.
+
+.. table:: Word layouts
+
+   ==========  ==========================  =====================================================
+   memory      address                     word
+   ==========  ==========================  =====================================================
+   channel     ``slot*32 + pair*8 + k``    ``[11:0]`` h1 I, ``[23:12]`` h1 Q, ``[35:24]`` h2 I, ``[47:36]`` h2 Q
+   residual    ``half*32 + sub*8 + k``     ``[15:0]`` r I, ``[31:16]`` r Q
+   symbols     ``buf*32 + sub*8 + k``      lane ``l`` at ``[24l+11:24l]`` I and ``[24l+23:24l+12]`` Q; ``[111:96]`` of word 0 is the tag
+   terms       ``slot*16 + pair*4 + n``    n = 0: ``[28:0]`` g11, ``[57:29]`` g22
+                                           n = 1: ``[29:0]`` g12 I, ``[59:30]`` g12 Q
+                                           n = 2: ``[17:0]`` m, ``[23:18]`` p, ``[27:24]`` e
+                                           n = 3: ``[15:0]`` F1, ``[31:16]`` R1, ``[47:32]`` F2, ``[63:48]`` R2
+   ==========  ==========================  =====================================================
+
+Each macro sits behind a wrapper whose ports are given below. Read data
+appears on ``rdata`` in the cycle after the read, straight from the macro.
+
+.. table:: Wrappers
+
+   ===================  ========================  ===========================================================
+   wrapper              macro                     ports
+   ===================  ========================  ===========================================================
+   ``mud_sram_chan``    ``fakeram_256x64``        ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   ``mud_sram_resid``   ``fakeregfile_64x64``     ``clk``, ``rd_en``, ``rd_addr[5:0]``, ``rd_data[63:0]``, ``wr_en``, ``wr_addr[5:0]``, ``wr_data[63:0]``
+   ``mud_sram_sym``     ``fakeram_256x128``       ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
+   ``mud_sram_terms``   ``fakeram7_128x64``       ``clk``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   ===================  ========================  ===========================================================
+
+Unused bits are written as zero. A group's residual half is loaded from its
+symbol buffer before the group starts, as ``r = 4 y``. Places of a short
+group are loaded as zero and give no output.
+
+Units
+-----
+
+.. table:: Modules
+
+   =====================  ===================================================================
+   module                 function
+   =====================  ===================================================================
+   ``mud_top``            ports, unit instances, reset distribution
+   ``mud_ingress``        AXI4-Stream slave, packet parsing, symbol buffers, channel writes,
+                          slot configuration, job queue, back-pressure
+   ``mud_seq``            job admission, residual loading, pass and Gram frame schedule
+   ``mud_lane``           channel and residual SRAMs, channel word buffer, two complex
+                          multipliers, accumulation, residual update
+   ``mud_reduce``         four-lane sums at full width
+   ``mud_solver``         ``G_B s_B``, adjugate multiply, reciprocal scaling, estimate store,
+                          delta broadcast
+   ``mud_terms``          terms SRAM, Gram entries, determinant, reciprocal, demapper factors
+   ``mud_demap``          scaled estimate and max-log LLRs
+   ``mud_egress``         output buffer of two groups, AXI4-Stream master
+   ``mud_sram_*``         wrappers of the four macros
+   ``mud_clock_gate``     wrapper of the ICG cell
+   ``mud_reset_sync``     reset synchronizer and test bypass
+   =====================  ===================================================================
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Signals between units are driven from registers. Each unit takes the
+synchronized reset from ``mud_top`` and registers it once more.
+
+.. table:: Ingress to sequencer
+
+   ====================  =====  ====  ==========================================================
+   signal                width  from  meaning
+   ====================  =====  ====  ==========================================================
+   ``job_valid``         1      ing   head of the job queue is valid
+   ``job_ready``         1      seq   head taken in this cycle
+   ``job_kind``          2      ing   0 group, 1 Gram frame, 2 configuration
+   ``job_slot``          3      ing   channel slot
+   ``job_buffer``        3      ing   symbol buffer of a group
+   ``job_count``         3      ing   subcarriers in a group, 1 to 4
+   ``job_symbol``        4      ing   symbol number of a group
+   ``load_valid``        1      ing   head of the load queue, the groups in job order
+   ``load_ready``        1      seq   head taken in this cycle
+   ``load_buffer``       3      ing   symbol buffer of the group to load
+   ``load_count``        3      ing   subcarriers in that group
+   ``sym_rd_en``         1      seq   symbol SRAM read; has priority over ingress writes
+   ``sym_rd_addr``       8      seq   symbol SRAM address
+   ``sym_rd_data``       128    ing   read data, registered, two cycles after ``sym_rd_en``
+   ``buffer_free``       1      seq   the oldest loaded symbol buffer is free; buffers free in order
+   ``chan_busy``         1      seq   the lanes read their channel SRAMs in this cycle
+   ``chan_wr_valid``     1      ing   channel write pending; taken when ``chan_busy`` is low
+   ``chan_wr_lane``      2      ing   lane of the write
+   ``chan_wr_addr``      8      ing   channel SRAM address
+   ``chan_wr_data``      48     ing   channel word
+   ``cfg_noise``         128    ing   noise field ``N`` of slot ``i`` at ``[16i+15:16i]``
+   ``cfg_mod``           128    ing   modulation of slot ``i`` user ``u`` at ``[16i+2u+1:16i+2u]``
+   ``group_release``     1+3    egr   a group's last LLR is in the output buffer, with its slot
+   ``term_release``      1+3    term  a Gram or configuration job is finished, with its slot
+   ====================  =====  ====  ==========================================================
+
+.. table:: Sequencer, term unit, solver, demapper and egress
+
+   =====================  =====  ======  ====================================================
+   signal                 width  from    meaning
+   =====================  =====  ======  ====================================================
+   ``term_start``         1      seq     start a job of the term unit
+   ``term_kind``          1      seq     0 Gram frame, 1 configuration
+   ``term_slot``          3      seq     slot of the job
+   ``term_busy``          1      term    a job is in progress
+   ``term_ready``         4      term    reciprocal of pair ``t`` of the job's slot is stored
+   ``gram_valid``         1      reduce  one pair's Gram sums, pair 0 first
+   ``gram_g11/g22``       29     reduce  full-width diagonal sums
+   ``gram_g12``           2x30   reduce  full-width off-diagonal sum, I and Q
+   ``ld_req``             1      solver  terms SRAM read, priority over the term unit
+   ``ld_addr``            7      solver  terms SRAM address
+   ``ld_data``            64     term    read data, registered, two cycles after ``ld_req``
+   ``out_free``           1      egr     an output group buffer is free
+   ``grp_admit``          1      seq     a group starts; buffers are taken alternately from 0
+   ``grp_slot/symbol``    3+4    seq     the group's slot and symbol number
+   ``grp_count``          3      seq     subcarriers in the group
+   ``grp_tags``           64     seq     tag of subcarrier ``j`` at ``[16j+15:16j]``
+   ``dm_valid``           1      solver  final estimates of one pair and subcarrier
+   ``dm_buffer``          1      solver  output buffer of the group
+   ``dm_slot/sub/pair``   3+2+2  solver  position
+   ``dm_s1``, ``dm_s2``   2x32   solver  estimates, ``[15:0]`` I and ``[31:16]`` Q
+   ``dm_terms``           64     solver  word 3 of the pair's terms
+   ``llr_valid``          1      demap   one user's LLRs
+   ``llr_buffer/sub``     1+2    demap   position in the output buffer
+   ``llr_user``           3      demap   user
+   ``llr_bits``           36     demap   LLR of bit ``b`` at ``[6b+5:6b]``, zero past the modulation
+   ``llr_mod``            2      demap   modulation code
+   =====================  =====  ======  ====================================================
+
+``dm_valid`` pulses are at least eight cycles apart. The egress counts 32
+LLR writes for a group, stores those of subcarriers below the group's count,
+and then releases the slot.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer, and each unit registers the
+result once more, so the reset takes effect at the third rising edge after
+``rst_n`` falls and ends at the third after it rises. ``rst_n`` must be held
+low for at least four cycles with the clock running. Every register is
+reset synchronously, because ASAP7 scan flops have no asynchronous reset.
+The port handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are
+reset from the synchronizer output, one edge ahead of the logic behind them,
+so they are low in every cycle in which that logic is in reset and no port
+accepts a transfer that the reset would lose. A reset discards every packet and result in
+flight, including beats accepted in the three cycles before it takes
+effect. In ``test_mode`` the raw ``rst_n`` replaces the synchronized reset.
+
+Clock gating and scan
+---------------------
+
+Registers with an enable are clock gated by ``ICGx1`` cells that synthesis
+inserts. A register with a synchronous reset takes a gate whose enable
+includes that reset, because otherwise a reset with the enable low would not
+reach it. Synthesis ties the gates' test enable low, and the flow connects
+it to ``scan_en``. After placement every flop joins one of 20 chains,
+balanced to within one flop and stitched by location, from ``scan_in[i]`` to
+``scan_out[i]``. The chains invert through ``SDFH`` cells.
