@@ -1,0 +1,43 @@
+include = "signoff/mud.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mud/1_synth.v"
+odb = "build/mud/final.odb"
+gds = "build/mud/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan is stitched after placement; functional mode holds the enables low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
+
+[power]
+workload = "case=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
