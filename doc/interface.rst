@@ -158,16 +158,18 @@ order. The cases where requests meet on one slot or resource are these.
    ==========================================  =====================================================
    case                                        outcome
    ==========================================  =====================================================
-   channel or configuration packet for a slot  its header waits with ``s_axis_tready`` low until
-   still used by an earlier group or job       every earlier group of the slot has its last LLR in
-                                               the output buffer and every earlier Gram or
-                                               configuration job of the slot is finished
+   channel or configuration packet for a slot  the packet waits at its header until every earlier
+   still used by an earlier group or job       group of the slot has its last LLR in the output
+                                               buffer and every earlier Gram or configuration job
+                                               of the slot is finished; ``s_axis_tready`` falls
+                                               within five beats of the header
    configuration after a channel packet        the demapper factors and reciprocals are recomputed
                                                from the stored Gram entries; later groups use them
    groups of different slots                   processed in arrival order; a Gram frame or
                                                configuration of another slot may run between them
-   eight symbol buffers in use                 a symbol header that opens a group waits with
-                                               ``s_axis_tready`` low until a buffer is free
+   eight symbol buffers in use                 a symbol packet that opens a group waits at its
+                                               header until a buffer is free; ``s_axis_tready``
+                                               falls within five beats of the header
    output buffer full                          the next group does not start; no group stalls once
                                                started
    ``m_axis_tready`` low                       output waits; input continues until the symbol

@@ -88,9 +88,9 @@ Pair loop
 
 The pair loop runs from the last residual read of an inner-product pass to
 the new delta of that subcarrier registered in every lane. The update pass
-of the same subcarrier reads its first antenna 24 cycles later. The loop is
-allowed 15 cycles. The remaining 9 cycles cover the lane's read issue and
-are not a reserve. The stage plan is below, counted from the cycle in which
+of the same subcarrier reads its first antenna 25 cycles later. The loop is
+allowed 15 cycles. The remaining cycles cover the lane's read issue and
+are not a reserve. The stages are below, counted from the cycle in which
 the last residual read is issued (cycle 0). An assertion in the RTL checks
 the bound on every pass.
 
@@ -99,16 +99,23 @@ the bound on every pass.
    ======  ===================================================================
    cycles  stage
    ======  ===================================================================
-   1       residual SRAM read data registered in the lane
-   2-4     complex multiply, 12 x 16 bits, in three stages
-   5       lane accumulation closes
-   6       lane result registered at the reduction tree beside the solver
-   7-8     four-lane sum, plus ``G_B s_B``, which is formed during the pass
-   9-11    normalization of ``z`` and adjugate multiply
-   12-13   scaling shift, multiply by the reciprocal mantissa, round, saturate
-   14      delta formed, new estimate stored
-   15      delta registered at every lane
+   1       residual SRAM read data registered in the lane as an operand
+   2       partial products, 12 x 17 bits split at bit 9 of the residual
+   3       complex products summed into the lane accumulators, sum closes
+   4       lane sums registered at the reduction tree beside the solver
+   5       four-lane sums
+   6       ``z``, with ``G_B s_B`` formed during the pass
+   7       ``z'``
+   8-9     adjugate partial products of user 1, ``z'`` split into bytes, and ``w``
+   10-11   scaling shift by ``p - 20``, round and saturate to ``v``
+   12-13   partial products of ``v m``, then ``s_new`` and ``d``
+   14      ``s_new`` and ``d`` of user 2
+   15      deltas registered at every lane, new estimates stored
    ======  ===================================================================
+
+From cycle 8 on, the two users of the pair share one set of adjugate,
+scaling and rounding hardware. User 2 follows user 1 one cycle behind, and
+the delta of user 1 waits a cycle for that of user 2.
 
 Gram frame
 ~~~~~~~~~~
@@ -316,8 +323,9 @@ Memories
 Read data is taken from the macro output in the cycle after the read and
 registered there. A single-port macro never sees a read and a write in one
 cycle, and the residual macro never reads and writes one address in one
-cycle. The shipped models of two of these macros do not match their LEF
-pins, so the project has its own models of all four. Their Liberty files are
+cycle. The shipped model of ``fakeregfile_64x64`` does not match its LEF
+pins and that of ``fakeram7_128x64`` is an empty stub, so the project has its
+own models of all four. Their Liberty files are
 typical only, so timing derates them by 10% and every figure that rests on
 them is an estimate.
 
@@ -386,34 +394,36 @@ synchronized reset from ``mud_top`` and registers it once more.
 
 .. table:: Ingress to sequencer
 
-   ====================  =====  ====  ==========================================================
-   signal                width  from  meaning
-   ====================  =====  ====  ==========================================================
-   ``job_valid``         1      ing   head of the job queue is valid
-   ``job_ready``         1      seq   head taken in this cycle
-   ``job_kind``          2      ing   0 group, 1 Gram frame, 2 configuration
-   ``job_slot``          3      ing   channel slot
-   ``job_buffer``        3      ing   symbol buffer of a group
-   ``job_count``         3      ing   subcarriers in a group, 1 to 4
-   ``job_symbol``        4      ing   symbol number of a group
-   ``load_valid``        1      ing   head of the load queue, the groups in job order
-   ``load_ready``        1      seq   head taken in this cycle
-   ``load_buffer``       3      ing   symbol buffer of the group to load
-   ``load_count``        3      ing   subcarriers in that group
-   ``sym_rd_en``         1      seq   symbol SRAM read; has priority over ingress writes
-   ``sym_rd_addr``       8      seq   symbol SRAM address
-   ``sym_rd_data``       128    ing   read data, registered, two cycles after ``sym_rd_en``
-   ``buffer_free``       1      seq   the oldest loaded symbol buffer is free; buffers free in order
-   ``chan_busy``         1      seq   the lanes read their channel SRAMs in this cycle
-   ``chan_wr_valid``     1      ing   channel write pending; taken when ``chan_busy`` is low
-   ``chan_wr_lane``      2      ing   lane of the write
-   ``chan_wr_addr``      8      ing   channel SRAM address
-   ``chan_wr_data``      48     ing   channel word
-   ``cfg_noise``         128    ing   noise field ``N`` of slot ``i`` at ``[16i+15:16i]``
-   ``cfg_mod``           128    ing   modulation of slot ``i`` user ``u`` at ``[16i+2u+1:16i+2u]``
-   ``group_release``     1+3    egr   a group's last LLR is in the output buffer, with its slot
-   ``term_release``      1+3    term  a Gram or configuration job is finished, with its slot
-   ====================  =====  ====  ==========================================================
+   ========================  =====  ====  ==========================================================
+   signal                    width  from  meaning
+   ========================  =====  ====  ==========================================================
+   ``job_valid``             1      ing   head of the job queue is valid
+   ``job_ready``             1      seq   head taken in this cycle
+   ``job_kind``              2      ing   0 group, 1 Gram frame, 2 configuration
+   ``job_slot``              3      ing   channel slot
+   ``job_buffer``            3      ing   symbol buffer of a group
+   ``job_count``             3      ing   subcarriers in a group, 1 to 4
+   ``job_symbol``            4      ing   symbol number of a group
+   ``load_valid``            1      ing   head of the load queue, the groups in job order
+   ``load_ready``            1      seq   head taken in this cycle
+   ``load_buffer``           3      ing   symbol buffer of the group to load
+   ``load_count``            3      ing   subcarriers in that group
+   ``sym_rd_en``             1      seq   symbol SRAM read; has priority over ingress writes
+   ``sym_rd_addr``           8      seq   symbol SRAM address
+   ``sym_rd_data``           128    ing   read data, registered, two cycles after ``sym_rd_en``
+   ``buffer_free``           1      seq   the oldest loaded symbol buffer is free; buffers free in order
+   ``chan_busy``             1      seq   the lanes read their channel SRAMs in this cycle
+   ``chan_wr_valid``         1      ing   channel write pending; taken when ``chan_busy`` is low
+   ``chan_wr_lane``          2      ing   lane of the write
+   ``chan_wr_addr``          8      ing   channel SRAM address
+   ``chan_wr_data``          48     ing   channel word
+   ``cfg_noise``             128    ing   noise field ``N`` of slot ``i`` at ``[16i+15:16i]``
+   ``cfg_mod``               128    ing   modulation of slot ``i`` user ``u`` at ``[16i+2u+1:16i+2u]``
+   ``group_release``         1      egr   a group's last LLR is in the output buffer
+   ``group_release_slot``    3      egr   its slot
+   ``term_release``          1      term  a Gram or configuration job is finished
+   ``term_release_slot``     3      term  its slot
+   ========================  =====  ====  ==========================================================
 
 .. table:: Sequencer, term unit, solver, demapper and egress
 
@@ -452,6 +462,100 @@ synchronized reset from ``mud_top`` and registers it once more.
 LLR writes for a group, stores those of subcarriers below the group's count,
 and then releases the slot.
 
+Pass control
+~~~~~~~~~~~~
+
+The sequencer drives the lanes, the reduction tree and the solver with one
+pass command a cycle. Each unit registers the command once and acts on it at
+a fixed latency. There is no handshake, so the latencies below are part of
+the design. Cycle ``T`` is the cycle in which a command is on the ``pass_*``
+outputs of the sequencer.
+
+.. table:: Pass command, from the sequencer
+
+   ===================  =====  ===============================================================
+   signal               width  meaning
+   ===================  =====  ===============================================================
+   ``pass_valid``       1      a command in this cycle
+   ``pass_kind``        2      0 inner product, 1 update, 2 first and 3 second cycle of a
+                               Gram word
+   ``pass_first``       1      first command of a lane sum (antenna 0 of an inner-product
+                               pass, or kind 2 of a pair's first word in a Gram frame)
+   ``pass_last``        1      last command of a lane sum
+   ``pass_chan_read``   1      the lanes read channel word ``slot*32 + pair*8 + antenna``
+   ``pass_slot``        3      channel slot
+   ``pass_pair``        2      pair
+   ``pass_half``        1      residual half
+   ``pass_sub``         2      subcarrier
+   ``pass_antenna``     3      local antenna ``k``
+   ``pass_iteration``   2      iteration of the step
+   ``pass_buffer``      1      output buffer of the group
+   ===================  =====  ===============================================================
+
+.. table:: Pass datapath
+
+   ===============================  =====  ======  ================================================
+   signal                           width  from    meaning
+   ===============================  =====  ======  ================================================
+   ``fill_valid``                   1      seq     residual fill word for all four lanes
+   ``fill_addr``                    6      seq     residual address ``half*32 + sub*8 + k``
+   ``fill_data``                    96     seq     bits ``[95:0]`` of the symbol word, zero for
+                                                   an empty place
+   ``lane_acc1``, ``lane_acc2``     2x62   lane    sums of the two multipliers, ``[30:0]`` I and
+                                                   ``[61:31]`` Q
+   ``sum_valid``                    1      reduce  four-lane sums of an inner-product pass
+   ``sum_q1``, ``sum_q2``           2x66   reduce  ``q1`` and ``q2``, ``[32:0]`` I and ``[65:33]`` Q
+   ``delta_valid``                  1      solver  deltas of one subcarrier
+   ``delta_sub``                    2      solver  subcarrier
+   ``delta_d1``, ``delta_d2``       2x34   solver  ``d1`` and ``d2``, ``[16:0]`` I and ``[33:17]`` Q
+   ===============================  =====  ======  ================================================
+
+.. table:: Fixed latencies
+
+   ==========  ===============================================================================
+   cycle       event
+   ==========  ===============================================================================
+   ``T+1``     residual read of an inner-product or update command, channel read of a
+               command with ``pass_chan_read``, and ``chan_busy`` high for it
+   ``T+5``     lane sums of a command with ``pass_last`` hold their final value
+   ``T+6``     residual write of an update command
+   ``T+7``     ``sum_valid`` or ``gram_valid`` of a command with ``pass_last``
+   ``T+16``    ``delta_valid`` of the last command of an inner-product pass, and ``dm_valid``
+               in the last iteration, registered by the lanes at the end of the cycle
+   ``F+1``     residual write of the fill word on ``fill_*`` in cycle ``F``
+   ``S+2``     ``ld_req`` of word 0 of a first-iteration step whose first command is in
+               cycle ``S``, with words 1 to 3 in the next three cycles
+   ``U+2``     ``ld_req`` of word 0 of the next step, read in the same way when that step is
+               not in the first iteration, where ``U`` is the first update command
+   ==========  ===============================================================================
+
+A step is 64 commands, the inner-product passes of subcarriers 0 to 3 and
+then their update passes, each over antennas 0 to 7. The last step of a
+group has the inner-product passes only, and the next group or Gram frame
+starts in the cycle after its last command. A Gram frame is 64 commands.
+Word ``n`` of the slot (pair ``n div 8``, antenna ``n mod 8``) is read by
+command ``2n`` of kind 2 and used again by command ``2n+1`` of kind 3. Kind 2
+adds ``conj(h1) h2`` to the first lane sum and ``|h2|^2`` to the I half of
+the second. Kind 3 adds ``|h1|^2`` to the Q half of the second, so the
+reduction tree gives ``gram_g11`` from the Q half of ``q2``, ``gram_g22``
+from its I half, and ``gram_g12`` from ``q1`` with I at ``[29:0]`` and Q at
+``[59:30]``.
+
+A lane takes a channel write in a cycle with ``chan_busy`` low and writes it
+to its channel SRAM in the next cycle in which it does not read. The
+sequencer gives no fill word in cycle ``T+5`` of an update command, so that
+fill and update writes never meet. It fills a half only while no group
+reads it, and it starts a group only after the last fill word of its half.
+
+The sequencer treats the term unit as busy in the three cycles from
+``term_start`` on, so ``term_busy`` must rise within that time. While the
+term unit works on the slot of a step, ``term_ready[t]`` must be set by
+cycle ``S`` of the first-iteration step of pair ``t``. The demapper factors
+must be stored, and the job finished, when the terms of step 12 are read at
+``U+2`` of step 11. The solver uses zero for the estimates in the first
+iteration and keeps the estimates of four subcarriers and eight users
+between steps.
+
 Reset
 -----
 
@@ -477,3 +581,98 @@ reach it. Synthesis ties the gates' test enable low, and the flow connects
 it to ``scan_en``. After placement every flop joins one of 20 chains,
 balanced to within one flop and stitched by location, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains invert through ``SDFH`` cells.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long side horizontal, sized for 53%
+utilization, counted as standard cells with scan flops, taps and macros
+over the core. It was derived from the first full-size synthesis and is
+fixed at RTL freeze. The core is inset 2.16 um (eight rows) on every side.
+
+.. table:: Outline
+
+   ===========================================  ================
+   quantity                                     value
+   ===========================================  ================
+   cells after synthesis, macros aside          154,655
+   flops among them (``DFFHQNx1``)              16,937
+   standard cell area after synthesis           19,279 um2
+   scan flops, 16,937 x 0.0729 um2              1,235 um2
+   taps and end caps, 6,286 x 0.0146 um2        92 um2
+   macros                                       5,511 um2
+   total                                        26,116 um2
+   core at 53%                                  49,276 um2
+   core, rounded to rows and sites              273.51 x 180.90 um
+   die                                          277.83 x 185.22 um
+   utilization at the floorplan                 52.8%
+   ===========================================  ================
+
+The synthesized size is about three times the planned 50,000 cells. It
+exceeds the sign-off ceiling of 100,000 cells, and that miss stands until
+the RTL is reduced.
+
+Data flows from west to east. The ingress pins sit at the middle of the west
+edge, with a strip of 12 um along it for the ingress registers, and the
+symbol SRAM stands just east of that strip. The solver and the reduction
+tree take the middle of the die. Each lane's channel SRAM and residual SRAM
+stand side by side against the north edge (lanes 0 and 1) or the south edge
+(lanes 2 and 3), upright, with the residual SRAM nearer the vertical center
+line and 36 um from it. The SRAM pins are all on one side, so the macros of
+the western half are mirrored about the vertical axis and every lane's pins
+face the center line. The terms SRAM stands at the middle of the north edge.
+
+.. table:: Macros
+
+   ==================  =========================  ================  ===========
+   use                 macro                      lower left (um)   orientation
+   ==================  =========================  ================  ===========
+   lane 0 channel      ``fakeram_256x64``         71.82, 141.02     ``MY``
+   lane 0 residual     ``fakeregfile_64x64``      94.55, 155.04     ``MY``
+   lane 1 channel      ``fakeram_256x64``         189.27, 141.02    ``R0``
+   lane 1 residual     ``fakeregfile_64x64``      174.91, 155.04    ``R0``
+   lane 2 channel      ``fakeram_256x64``         71.82, 2.16       ``MY``
+   lane 2 residual     ``fakeregfile_64x64``      94.55, 2.16       ``MY``
+   lane 3 channel      ``fakeram_256x64``         189.27, 2.16      ``R0``
+   lane 3 residual     ``fakeregfile_64x64``      174.91, 2.16      ``R0``
+   terms               ``fakeram7_128x64``        130.57, 161.42    ``R0``
+   symbols             ``fakeram_256x128``        14.15, 50.59      ``MY``
+   ==================  =========================  ================  ===========
+
+Macros are placed flush with the core edge, so that no row too short for a
+tap remains beside them, on the site grid in x and with their pins on M4
+tracks. They obstruct M1 to M4 only. No row lies within 1.08 um of a macro,
+and a channel narrower than 12 um between two macros (the 6 um between a
+lane's two SRAMs) carries a soft placement blockage, which keeps logic out
+but lets repair buffers in.
+
+.. table:: Pins
+
+   ===================================  ======  ===============================
+   ports                                edge    place
+   ===================================  ======  ===============================
+   ``s_axis_*``                         west    middle, in bit order
+   ``m_axis_*``                         east    middle, in bit order
+   ``clk``                              south   1 um from the southwest corner
+   ``rst_n``, ``packet_error``          south   at a tenth of the width
+   ``scan_in``                          south   west half, in bit order
+   ``scan_en``, ``test_mode``           south   middle
+   ``scan_out``                         south   east half, in bit order
+   ===================================  ======  ===============================
+
+Pins on the west and east edges are on M4, those on the south edge on M5,
+0.48 um apart at least.
+
+The power grid has M1 and M2 rails on every row and vertical M9 straps
+0.8 um wide, VDD and VSS alternating every 1.3 um, which are the block's
+supply pins. Each rail reaches every M9 strap of its net that crosses it
+through a via stack at most two cuts wide, so that M3 to M7 stay free for
+signals. Over each SRAM, M5 straps join its M4 supply stripes to horizontal
+M8 straps, which join the M9 straps. Signals use M2 to M7.
+
+The chains are stitched after global placement. The flops are sorted by x
+and cut into 20 vertical strips of equal count, to within one flop. Chain
+``i`` takes strip ``i`` from the west, enters it from ``scan_in[i]``, runs
+north through the western half of the strip and south through the eastern
+half, and leaves at ``scan_out[i]``. The last flop of a chain is never the
+first stage of the reset synchronizer.

@@ -512,8 +512,13 @@ module mud_ingress (
       cfg_noise <= '0;
       cfg_mod <= '0;
     end else if (push_config) begin
-      cfg_noise[16 * packet_slot +: 16] <= beat[15:0];
-      cfg_mod[16 * packet_slot +: 16] <= beat[31:16];
+      // constant slices, because Yosys mis-reads a variable part-select on the left
+      for (int slot = 0; slot < 8; slot++) begin
+        if (packet_slot == 3'(slot)) begin
+          cfg_noise[16 * slot +: 16] <= beat[15:0];
+          cfg_mod[16 * slot +: 16] <= beat[31:16];
+        end
+      end
     end
   end
 

@@ -45,7 +45,6 @@ module mud_lane #(
   logic                command_valid_q;
   logic [1:0]          command_kind_q;
   logic                command_first_q;
-  logic                command_last_q;
   logic                command_chan_read_q;
   logic [2:0]          command_slot_q;
   logic [1:0]          command_pair_q;
@@ -67,12 +66,10 @@ module mud_lane #(
   logic [1:0]          operand_kind_q;
   logic                operand_first_q;
   logic [5:0]          operand_addr_q;
-  logic signed [12:0]  operand_ci_q [2];
-  logic signed [12:0]  operand_cq_q [2];
-  logic signed [16:0]  operand_xi_q [2];
-  logic signed [16:0]  operand_xq_q [2];
+  logic signed [12:0]  operand_h_q [2][2];
+  logic signed [16:0]  operand_x_q [2][2];
 
-  // partial products: index 0 ci xi, 1 cq xq, 2 ci xq, 3 cq xi
+  // partial products of h x, [multiplier][product]: hi xi, hq xq, hi xq, hq xi
   logic                partial_valid_q;
   logic [1:0]          partial_kind_q;
   logic                partial_first_q;
@@ -134,10 +131,8 @@ module mud_lane #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [47:0]         word;
-  logic signed [12:0]  channel_ci [2];
-  logic signed [12:0]  channel_cq [2];
-  logic signed [16:0]  source_xi [2];
-  logic signed [16:0]  source_xq [2];
+  logic signed [12:0]  select_h [2][2];
+  logic signed [16:0]  select_x [2][2];
   logic signed [21:0]  update_total_i;
   logic signed [21:0]  update_total_q;
 
@@ -169,12 +164,14 @@ module mud_lane #(
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  // the reset register, the command, the fill strobe and the deltas have a
+  // copy in every lane beside its SRAMs, kept apart in flat synthesis
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
   // command
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset_q) begin
       command_valid_q <= 1'b0;
       command_chan_read_q <= 1'b0;
@@ -184,11 +181,10 @@ module mud_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (pass_valid) begin
       command_kind_q <= pass_kind;
       command_first_q <= pass_first;
-      command_last_q <= pass_last;
       command_slot_q <= pass_slot;
       command_pair_q <= pass_pair;
       command_half_q <= pass_half;
@@ -250,7 +246,7 @@ module mud_lane #(
   );
 
   // fill, r = 4 y
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (reset_q) begin
       fill_q <= 1'b0;
     end else begin
@@ -258,7 +254,7 @@ module mud_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (fill_valid) begin
       fill_addr_q <= fill_addr;
       fill_word_q <= {{2{fill_data[24 * LANE + 23]}}, fill_data[24 * LANE + 12 +: 12], 2'd0, {2{fill_data[24 * LANE + 11]}}, fill_data[24 * LANE +: 12], 2'd0};
@@ -266,7 +262,7 @@ module mud_lane #(
   end
 
   // deltas from the solver
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (delta_valid) begin
       delta_q[delta_sub] <= {delta_d2, delta_d1};
     end
@@ -303,42 +299,42 @@ module mud_lane #(
   assign word = read_chan_q ? chan_rdata[47:0] : buffer_q[read_antenna_q];
 
   always_comb begin
-    channel_ci[0] = 13'($signed(word[11:0]));
-    channel_ci[1] = 13'($signed(word[35:24]));
+    select_h[0][0] = 13'($signed(word[11:0]));
+    select_h[1][0] = 13'($signed(word[35:24]));
     if (read_kind_q == UPDATE) begin
-      channel_cq[0] = 13'($signed(word[23:12]));
-      channel_cq[1] = 13'($signed(word[47:36]));
+      select_h[0][1] = 13'($signed(word[23:12]));
+      select_h[1][1] = 13'($signed(word[47:36]));
     end else begin
-      channel_cq[0] = -13'($signed(word[23:12]));
-      channel_cq[1] = -13'($signed(word[47:36]));
+      select_h[0][1] = -13'($signed(word[23:12]));
+      select_h[1][1] = -13'($signed(word[47:36]));
     end
     case (read_kind_q)
       INNER: begin
-        source_xi[0] = 17'($signed(resid_rd_data[15:0]));
-        source_xq[0] = 17'($signed(resid_rd_data[31:16]));
-        source_xi[1] = 17'($signed(resid_rd_data[15:0]));
-        source_xq[1] = 17'($signed(resid_rd_data[31:16]));
+        select_x[0][0] = 17'($signed(resid_rd_data[15:0]));
+        select_x[0][1] = 17'($signed(resid_rd_data[31:16]));
+        select_x[1][0] = 17'($signed(resid_rd_data[15:0]));
+        select_x[1][1] = 17'($signed(resid_rd_data[31:16]));
       end
       UPDATE: begin
-        source_xi[0] = $signed(delta_q[read_sub_q][16:0]);
-        source_xq[0] = $signed(delta_q[read_sub_q][33:17]);
-        source_xi[1] = $signed(delta_q[read_sub_q][50:34]);
-        source_xq[1] = $signed(delta_q[read_sub_q][67:51]);
+        select_x[0][0] = $signed(delta_q[read_sub_q][16:0]);
+        select_x[0][1] = $signed(delta_q[read_sub_q][33:17]);
+        select_x[1][0] = $signed(delta_q[read_sub_q][50:34]);
+        select_x[1][1] = $signed(delta_q[read_sub_q][67:51]);
       end
       GRAM_A: begin
-        source_xi[0] = 17'($signed(word[35:24]));
-        source_xq[0] = 17'($signed(word[47:36]));
-        source_xi[1] = 17'($signed(word[35:24]));
-        source_xq[1] = 17'($signed(word[47:36]));
+        select_x[0][0] = 17'($signed(word[35:24]));
+        select_x[0][1] = 17'($signed(word[47:36]));
+        select_x[1][0] = 17'($signed(word[35:24]));
+        select_x[1][1] = 17'($signed(word[47:36]));
       end
       GRAM_B: begin
         // j h1 against conj(h1) puts |h1|^2 into the q half of the second sum
-        channel_ci[1] = 13'($signed(word[11:0]));
-        channel_cq[1] = -13'($signed(word[23:12]));
-        source_xi[0] = 17'd0;
-        source_xq[0] = 17'd0;
-        source_xi[1] = -17'($signed(word[23:12]));
-        source_xq[1] = 17'($signed(word[11:0]));
+        select_h[1][0] = 13'($signed(word[11:0]));
+        select_h[1][1] = -13'($signed(word[23:12]));
+        select_x[0][0] = 17'd0;
+        select_x[0][1] = 17'd0;
+        select_x[1][0] = -17'($signed(word[23:12]));
+        select_x[1][1] = 17'($signed(word[11:0]));
       end
     endcase
   end
@@ -357,10 +353,10 @@ module mud_lane #(
       operand_first_q <= read_first_q;
       operand_addr_q <= {read_half_q, read_sub_q, read_antenna_q};
       for (int m = 0; m < 2; m++) begin
-        operand_ci_q[m] <= channel_ci[m];
-        operand_cq_q[m] <= channel_cq[m];
-        operand_xi_q[m] <= source_xi[m];
-        operand_xq_q[m] <= source_xq[m];
+        for (int c = 0; c < 2; c++) begin
+          operand_h_q[m][c] <= select_h[m][c];
+          operand_x_q[m][c] <= select_x[m][c];
+        end
       end
     end
   end
@@ -386,14 +382,14 @@ module mud_lane #(
       partial_first_q <= operand_first_q;
       partial_addr_q <= operand_addr_q;
       for (int m = 0; m < 2; m++) begin
-        partial_low_q[m][0] <= times_low(operand_ci_q[m], operand_xi_q[m][8:0]);
-        partial_high_q[m][0] <= times_high(operand_ci_q[m], operand_xi_q[m][16:9]);
-        partial_low_q[m][1] <= times_low(operand_cq_q[m], operand_xq_q[m][8:0]);
-        partial_high_q[m][1] <= times_high(operand_cq_q[m], operand_xq_q[m][16:9]);
-        partial_low_q[m][2] <= times_low(operand_ci_q[m], operand_xq_q[m][8:0]);
-        partial_high_q[m][2] <= times_high(operand_ci_q[m], operand_xq_q[m][16:9]);
-        partial_low_q[m][3] <= times_low(operand_cq_q[m], operand_xi_q[m][8:0]);
-        partial_high_q[m][3] <= times_high(operand_cq_q[m], operand_xi_q[m][16:9]);
+        partial_low_q[m][0] <= times_low(operand_h_q[m][0], operand_x_q[m][0][8:0]);
+        partial_high_q[m][0] <= times_high(operand_h_q[m][0], operand_x_q[m][0][16:9]);
+        partial_low_q[m][1] <= times_low(operand_h_q[m][1], operand_x_q[m][1][8:0]);
+        partial_high_q[m][1] <= times_high(operand_h_q[m][1], operand_x_q[m][1][16:9]);
+        partial_low_q[m][2] <= times_low(operand_h_q[m][0], operand_x_q[m][1][8:0]);
+        partial_high_q[m][2] <= times_high(operand_h_q[m][0], operand_x_q[m][1][16:9]);
+        partial_low_q[m][3] <= times_low(operand_h_q[m][1], operand_x_q[m][0][8:0]);
+        partial_high_q[m][3] <= times_high(operand_h_q[m][1], operand_x_q[m][0][16:9]);
       end
     end
   end
@@ -471,10 +467,17 @@ module mud_lane #(
   // delta of that subcarrier registered here
   localparam int PAIR_LOOP_LIMIT = 15;
 
+  logic       loop_last_q;
   logic       loop_start;
   logic [4:0] loop_age_q [4];
 
-  assign loop_start = command_valid_q && command_kind_q == INNER && command_last_q;
+  always_ff @(posedge clk) begin
+    if (pass_valid) begin
+      loop_last_q <= pass_last;
+    end
+  end
+
+  assign loop_start = command_valid_q && command_kind_q == INNER && loop_last_q;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
@@ -492,7 +495,7 @@ module mud_lane #(
 
   for (genvar j = 0; j < 4; j++) begin : g_pair_loop
     assert property (@(posedge clk) disable iff (reset_q)
-      (loop_age_q[j] == 5'(PAIR_LOOP_LIMIT)) |-> (delta_valid && delta_sub == 2'(j)))
+      loop_age_q[j] != 5'(PAIR_LOOP_LIMIT) || (delta_valid && delta_sub == 2'(j)))
       else $error("lane %0d: pair loop of subcarrier %0d longer than %0d cycles", LANE, j, PAIR_LOOP_LIMIT);
   end
 

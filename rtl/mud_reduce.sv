@@ -41,7 +41,9 @@ module mud_reduce (
   logic signed [32:0]      total_i2_q;
   logic signed [32:0]      total_q2_q;
 
-  always_ff @(posedge clk) begin
+  // every unit keeps its own reset register to limit the fanout, so flat
+  // synthesis must not merge the copies
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
@@ -61,9 +63,9 @@ module mud_reduce (
   end
 
   // lane sums registered beside the solver
-  always_ff @(posedge clk) begin
-    if (close_q[CLOSE_DELAY-1]) begin
-      for (int l = 0; l < 4; l++) begin
+  for (genvar l = 0; l < 4; l++) begin : g_capture
+    always_ff @(posedge clk) begin
+      if (close_q[CLOSE_DELAY-1]) begin
         capture_i1_q[l] <= $signed(lane_acc1[l][30:0]);
         capture_q1_q[l] <= $signed(lane_acc1[l][61:31]);
         capture_i2_q[l] <= $signed(lane_acc2[l][30:0]);

@@ -174,7 +174,9 @@ module mud_seq (
   logic [127:0]  symbol_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
+  // every unit keeps its own reset register to limit the fanout, so flat
+  // synthesis must not merge the copies
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
@@ -488,8 +490,13 @@ module mud_seq (
     if (arrive_valid_q) begin
       fill_addr_q <= {arrive_half_q, arrive_index_q};
       fill_data_q <= symbol_word[95:0];
-      if (arrive_index_q[2:0] == 3'd0) begin
-        tags_q[arrive_half_q][{arrive_index_q[4:3], 4'd0} +: 16] <= symbol_word[111:96];
+      // constant slices, because Yosys mis-reads a variable part-select on the left
+      for (int half = 0; half < 2; half++) begin
+        for (int sub = 0; sub < 4; sub++) begin
+          if (arrive_index_q[2:0] == 3'd0 && arrive_half_q == 1'(half) && arrive_index_q[4:3] == 2'(sub)) begin
+            tags_q[half][16 * sub +: 16] <= symbol_word[111:96];
+          end
+        end
       end
     end
   end
@@ -506,19 +513,19 @@ module mud_seq (
     else $error("seq: job of unknown kind");
 
   assert property (@(posedge clk) disable iff (reset_q)
-    group_go |-> (half_buffer_q[group_half_q] == held_buffer_q && half_count_q[group_half_q] == held_count_q))
+    !group_go || (half_buffer_q[group_half_q] == held_buffer_q && half_count_q[group_half_q] == held_count_q))
     else $error("seq: group and loaded residual half disagree");
 
   // the term unit must keep ahead of the solver's term reads
   assert property (@(posedge clk) disable iff (reset_q)
-    (pass_valid_q && pass_kind_q == INNER && pass_first_q && pass_sub_q == 2'd0 && pass_iteration_q == 2'd0
-     && (term_busy || term_hold_q != 2'd0) && term_slot_q == pass_slot_q) |-> term_ready[pass_pair_q])
+    !(pass_valid_q && pass_kind_q == INNER && pass_first_q && pass_sub_q == 2'd0 && pass_iteration_q == 2'd0
+      && (term_busy || term_hold_q != 2'd0) && term_slot_q == pass_slot_q) || term_ready[pass_pair_q])
     else $error("seq: terms of slot %0d pair %0d read before they are stored", pass_slot_q, pass_pair_q);
 
   assert property (@(posedge clk) disable iff (reset_q)
-    (pass_valid_q && pass_kind_q == UPDATE && pass_first_q && pass_sub_q == 2'd0
-     && (pass_iteration_q == 2'd3 || (pass_iteration_q == 2'd2 && pass_pair_q == 2'd3)))
-    |-> !((term_busy || term_hold_q != 2'd0) && term_slot_q == pass_slot_q))
+    !(pass_valid_q && pass_kind_q == UPDATE && pass_first_q && pass_sub_q == 2'd0
+      && (pass_iteration_q == 2'd3 || (pass_iteration_q == 2'd2 && pass_pair_q == 2'd3))
+      && (term_busy || term_hold_q != 2'd0) && term_slot_q == pass_slot_q))
     else $error("seq: demapper factors of slot %0d read before they are stored", pass_slot_q);
 `endif
 

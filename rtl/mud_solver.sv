@@ -40,6 +40,7 @@ module mud_solver (
   localparam logic [1:0] UPDATE = 2'd1;
 
   // the reduction tree delivers a pass six cycles after its last command
+  // reaches the solver
   localparam int CONTEXT_DELAY = 6;
 
   typedef struct packed {
@@ -147,21 +148,23 @@ module mud_solver (
   logic signed [8:0]   gs_chunk [4];
 
   // pass pipeline up to z', four components
+  context_t            command_context;
+  context_t            arrive_context;
   logic                delay_valid_q [CONTEXT_DELAY];
   context_t            delay_context_q [CONTEXT_DELAY];
   logic                z_valid_q;
   context_t            z_context_q;
   logic signed [37:0]  z_q [4];
 
-  // from the adjugate on, one user a cycle: operands of the own and the other user
-  logic                zn_valid_q;
-  logic                zn_second_q;
-  context_t            zn_context_q;
-  logic signed [23:0]  zn_own_q [2];
-  logic signed [23:0]  zn_other_q [2];
-  logic signed [17:0]  zn_diagonal_q;
-  logic signed [17:0]  zn_cross_i_q;
-  logic signed [17:0]  zn_cross_q_q;
+  // from the adjugate on, one user a cycle, with its own z' and the other user's
+  logic                zprime_valid_q;
+  logic                zprime_second_q;
+  context_t            zprime_context_q;
+  logic signed [23:0]  zprime_own_q [2];
+  logic signed [23:0]  zprime_other_q [2];
+  logic signed [17:0]  zprime_diagonal_q;
+  logic signed [17:0]  zprime_cross_i_q;
+  logic signed [17:0]  zprime_cross_q_q;
   logic                adj_valid_q;
   logic                adj_user_q;
   context_t            adj_context_q;
@@ -170,31 +173,31 @@ module mud_solver (
   logic                w_user_q;
   context_t            w_context_q;
   logic signed [42:0]  w_q [2];
-  logic                y_valid_q;
-  logic                y_user_q;
-  context_t            y_context_q;
-  logic [25:0]         y_low_q [2];
-  logic                y_zero_q [2];
-  logic                y_ones_q [2];
-  logic                y_negative_q [2];
-  logic                y_increment_q [2];
+  logic                shift_valid_q;
+  logic                shift_user_q;
+  context_t            shift_context_q;
+  logic [25:0]         shift_low_q [2];
+  logic                shift_zero_q [2];
+  logic                shift_ones_q [2];
+  logic                shift_negative_q [2];
+  logic                shift_increment_q [2];
   logic                v_valid_q;
   logic                v_user_q;
   context_t            v_context_q;
   logic signed [25:0]  v_q [2];
-  logic                mp_valid_q;
-  logic                mp_user_q;
-  logic [1:0]          mp_sub_q;
-  logic [1:0]          mp_pair_q;
-  logic [2:0]          mp_slot_q;
-  logic                mp_buffer_q;
-  logic                mp_last_iteration_q;
-  logic                mp_first_q;
-  logic signed [23:0]  mp_pp_q [2][4];
-  logic                mp_negative_q [2];
-  logic signed [15:0]  mp_old_q [2];
-  logic signed [16:0]  mp_top_q [2];
-  logic signed [16:0]  mp_bottom_q [2];
+  logic                vm_valid_q;
+  logic                vm_user_q;
+  logic [1:0]          vm_sub_q;
+  logic [1:0]          vm_pair_q;
+  logic [2:0]          vm_slot_q;
+  logic                vm_buffer_q;
+  logic                vm_last_iteration_q;
+  logic                vm_first_q;
+  logic signed [23:0]  vm_pp_q [2][4];
+  logic                vm_negative_q [2];
+  logic signed [15:0]  vm_old_q [2];
+  logic signed [16:0]  vm_top_q [2];
+  logic signed [16:0]  vm_bottom_q [2];
   logic                out_valid_q;
   logic [1:0]          out_sub_q;
   logic [1:0]          out_pair_q;
@@ -207,8 +210,8 @@ module mud_solver (
 
   logic signed [17:0]  adj_a [2][3];
   logic signed [23:0]  adj_z [2][3];
-  logic [63:0]         mp_estimate;
-  logic [31:0]         mp_user_estimate;
+  logic [63:0]         vm_estimate;
+  logic [31:0]         vm_user_estimate;
 
   // rnd(x, n) for the off-loop terms
   function automatic logic signed [30:0] round_term(input logic signed [30:0] value, input logic [3:0] shift);
@@ -260,12 +263,14 @@ module mud_solver (
     return 26'sh1ffffff;
   endfunction
 
-  always_ff @(posedge clk) begin
+  // every unit keeps its own reset register to limit the fanout, so flat
+  // synthesis must not merge the copies
+  (* keep *) always_ff @(posedge clk) begin
     reset_q <= reset;
   end
 
-  // command
-  always_ff @(posedge clk) begin
+  // command, kept apart from the lanes' copies in flat synthesis
+  (* keep *) always_ff @(posedge clk) begin
     if (reset_q) begin
       command_valid_q <= 1'b0;
     end else begin
@@ -273,7 +278,7 @@ module mud_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (pass_valid) begin
       command_kind_q <= pass_kind;
       command_first_q <= pass_first;
@@ -390,7 +395,8 @@ module mud_solver (
     end
   end
 
-  // g s over eight cycles of each inner-product pass
+  // g s, formed while the lanes read the pass; the first iteration
+  // clears g as well as s, because the terms of its first step arrive later
   assign gs_load = command_valid_q && command_kind_q == INNER && command_first_q;
   assign gs_estimate = command_iteration_q == 2'd0 ? 64'd0 : estimate_q[{command_sub_q, command_pair_q}];
 
@@ -410,11 +416,17 @@ module mud_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (gs_load) begin
+    if (gs_load && command_iteration_q == 2'd0) begin
+      for (int o = 0; o < 4; o++) begin
+        gs_g_q[o] <= 30'd0;
+      end
+    end else if (gs_load) begin
       gs_g_q[0] <= 30'(term_g11_q);
       gs_g_q[1] <= 30'(term_g22_q);
       gs_g_q[2] <= term_g12i_q;
       gs_g_q[3] <= term_g12q_q;
+    end
+    if (gs_load) begin
       gs_s_q[0] <= $signed(gs_estimate[15:0]);
       gs_s_q[1] <= $signed(gs_estimate[31:16]);
       gs_s_q[2] <= $signed(gs_estimate[47:32]);
@@ -540,24 +552,28 @@ module mud_solver (
     end
   end
 
+  always_comb begin
+    command_context.sub = command_sub_q;
+    command_context.pair = command_pair_q;
+    command_context.slot = command_slot_q;
+    command_context.buffer = command_buffer_q;
+    command_context.zero = command_iteration_q == 2'd0;
+    command_context.last_iteration = command_iteration_q == 2'd3;
+    command_context.first = command_sub_q == 2'd0;
+  end
+
   always_ff @(posedge clk) begin
-    delay_context_q[0] <= '{
-      sub: command_sub_q,
-      pair: command_pair_q,
-      slot: command_slot_q,
-      buffer: command_buffer_q,
-      zero: command_iteration_q == 2'd0,
-      last_iteration: command_iteration_q == 2'd3,
-      first: command_sub_q == 2'd0
-    };
+    delay_context_q[0] <= command_context;
     for (int i = 1; i < CONTEXT_DELAY; i++) begin
       delay_context_q[i] <= delay_context_q[i - 1];
     end
   end
 
+  assign arrive_context = delay_context_q[CONTEXT_DELAY-1];
+
   // terms of the step, taken as its first pass reaches z
   always_ff @(posedge clk) begin
-    if (delay_valid_q[CONTEXT_DELAY-1] && delay_context_q[CONTEXT_DELAY-1].first) begin
+    if (delay_valid_q[CONTEXT_DELAY-1] && arrive_context.first) begin
       stage_e_q <= derived_e_q;
       stage_e_round_q <= derived_e_round_q;
       stage_e_sticky_q <= derived_e_sticky_q;
@@ -584,7 +600,7 @@ module mud_solver (
 
   always_ff @(posedge clk) begin
     if (delay_valid_q[CONTEXT_DELAY-1]) begin
-      z_context_q <= delay_context_q[CONTEXT_DELAY-1];
+      z_context_q <= arrive_context;
       z_q[0] <= 38'($signed(sum_q1[32:0])) + gs_q[0];
       z_q[1] <= 38'($signed(sum_q1[65:33])) + gs_q[1];
       z_q[2] <= 38'($signed(sum_q2[32:0])) + gs_q[2];
@@ -595,62 +611,64 @@ module mud_solver (
   // z' = rs(z, e, 24), then the operands of user 1 and a cycle later of user 2
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      zn_valid_q <= 1'b0;
-      zn_second_q <= 1'b0;
+      zprime_valid_q <= 1'b0;
+      zprime_second_q <= 1'b0;
     end else begin
-      zn_valid_q <= z_valid_q;
-      zn_second_q <= zn_valid_q;
+      zprime_valid_q <= z_valid_q;
+      zprime_second_q <= zprime_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (z_valid_q) begin
-      zn_context_q <= z_context_q;
+      zprime_context_q <= z_context_q;
       for (int c = 0; c < 2; c++) begin
-        zn_own_q[c] <= narrow24(z_q[c] >>> stage_e_q, |(z_q[c][14:0] & stage_e_round_q) && !(z_q[c][37] && !(|(z_q[c][13:0] & stage_e_sticky_q))));
-        zn_other_q[c] <= narrow24(z_q[c + 2] >>> stage_e_q, |(z_q[c + 2][14:0] & stage_e_round_q) && !(z_q[c + 2][37] && !(|(z_q[c + 2][13:0] & stage_e_sticky_q))));
+        zprime_own_q[c] <= narrow24(z_q[c] >>> stage_e_q, |(z_q[c][14:0] & stage_e_round_q) && !(z_q[c][37] && !(|(z_q[c][13:0] & stage_e_sticky_q))));
+        zprime_other_q[c] <= narrow24(z_q[c + 2] >>> stage_e_q, |(z_q[c + 2][14:0] & stage_e_round_q) && !(z_q[c + 2][37] && !(|(z_q[c + 2][13:0] & stage_e_sticky_q))));
       end
-      zn_diagonal_q <= stage_a11_q;
-      zn_cross_i_q <= stage_bqn_q;
-      zn_cross_q_q <= stage_bq_q;
-    end else if (zn_valid_q) begin
-      zn_own_q <= zn_other_q;
-      zn_other_q <= zn_own_q;
-      zn_diagonal_q <= stage_a22_q;
-      zn_cross_i_q <= stage_bq_q;
-      zn_cross_q_q <= stage_bqn_q;
+      zprime_diagonal_q <= stage_a11_q;
+      zprime_cross_i_q <= stage_bqn_q;
+      zprime_cross_q_q <= stage_bq_q;
+    end else if (zprime_valid_q) begin
+      for (int c = 0; c < 2; c++) begin
+        zprime_own_q[c] <= zprime_other_q[c];
+        zprime_other_q[c] <= zprime_own_q[c];
+      end
+      zprime_diagonal_q <= stage_a22_q;
+      zprime_cross_i_q <= stage_bq_q;
+      zprime_cross_q_q <= stage_bqn_q;
     end
   end
 
   // adjugate partial products, z' split into bytes:
   // w1 = A11 z1' + B z2', w2 = A22 z2' + conj(B) z1'
   always_comb begin
-    adj_a[0][0] = zn_diagonal_q;
-    adj_z[0][0] = zn_own_q[0];
+    adj_a[0][0] = zprime_diagonal_q;
+    adj_z[0][0] = zprime_own_q[0];
     adj_a[0][1] = stage_bi_q;
-    adj_z[0][1] = zn_other_q[0];
-    adj_a[0][2] = zn_cross_i_q;
-    adj_z[0][2] = zn_other_q[1];
-    adj_a[1][0] = zn_diagonal_q;
-    adj_z[1][0] = zn_own_q[1];
+    adj_z[0][1] = zprime_other_q[0];
+    adj_a[0][2] = zprime_cross_i_q;
+    adj_z[0][2] = zprime_other_q[1];
+    adj_a[1][0] = zprime_diagonal_q;
+    adj_z[1][0] = zprime_own_q[1];
     adj_a[1][1] = stage_bi_q;
-    adj_z[1][1] = zn_other_q[1];
-    adj_a[1][2] = zn_cross_q_q;
-    adj_z[1][2] = zn_other_q[0];
+    adj_z[1][1] = zprime_other_q[1];
+    adj_a[1][2] = zprime_cross_q_q;
+    adj_z[1][2] = zprime_other_q[0];
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       adj_valid_q <= 1'b0;
     end else begin
-      adj_valid_q <= zn_valid_q || zn_second_q;
+      adj_valid_q <= zprime_valid_q || zprime_second_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (zn_valid_q || zn_second_q) begin
-      adj_user_q <= zn_second_q;
-      adj_context_q <= zn_context_q;
+    if (zprime_valid_q || zprime_second_q) begin
+      adj_user_q <= zprime_second_q;
+      adj_context_q <= zprime_context_q;
       for (int c = 0; c < 2; c++) begin
         for (int t = 0; t < 3; t++) begin
           adj_pp_q[c][t][0] <= 27'(adj_a[c][t]) * 27'($signed({1'b0, adj_z[c][t][7:0]}));
@@ -688,24 +706,24 @@ module mud_solver (
   // v = rs(w, p - 20, 26) or sat(w 2^(20 - p), 26), as w 2^19 shifted right by p - 1
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      y_valid_q <= 1'b0;
+      shift_valid_q <= 1'b0;
     end else begin
-      y_valid_q <= w_valid_q;
+      shift_valid_q <= w_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (w_valid_q) begin
-      y_user_q <= w_user_q;
-      y_context_q <= w_context_q;
+      shift_user_q <= w_user_q;
+      shift_context_q <= w_context_q;
       for (int c = 0; c < 2; c++) begin
         logic signed [61:0] shifted;
         shifted = $signed({w_q[c], 19'd0}) >>> stage_p_shift_q;
-        y_low_q[c] <= shifted[25:0];
-        y_zero_q[c] <= shifted[61:25] == 37'd0;
-        y_ones_q[c] <= &shifted[61:25];
-        y_negative_q[c] <= w_q[c][42];
-        y_increment_q[c] <= |(w_q[c][12:0] & stage_p_round_q) && !(w_q[c][42] && !(|(w_q[c][11:0] & stage_p_sticky_q)));
+        shift_low_q[c] <= shifted[25:0];
+        shift_zero_q[c] <= shifted[61:25] == 37'd0;
+        shift_ones_q[c] <= &shifted[61:25];
+        shift_negative_q[c] <= w_q[c][42];
+        shift_increment_q[c] <= |(w_q[c][12:0] & stage_p_round_q) && !(w_q[c][42] && !(|(w_q[c][11:0] & stage_p_sticky_q)));
       end
     end
   end
@@ -714,52 +732,52 @@ module mud_solver (
     if (reset_q) begin
       v_valid_q <= 1'b0;
     end else begin
-      v_valid_q <= y_valid_q;
+      v_valid_q <= shift_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (y_valid_q) begin
-      v_user_q <= y_user_q;
-      v_context_q <= y_context_q;
+    if (shift_valid_q) begin
+      v_user_q <= shift_user_q;
+      v_context_q <= shift_context_q;
       for (int c = 0; c < 2; c++) begin
-        v_q[c] <= narrow26(y_low_q[c], y_zero_q[c], y_ones_q[c], y_negative_q[c], y_increment_q[c]);
+        v_q[c] <= narrow26(shift_low_q[c], shift_zero_q[c], shift_ones_q[c], shift_negative_q[c], shift_increment_q[c]);
       end
     end
   end
 
   // v m partial products, v split at bit 13 and m at bit 9, and the old estimate
-  assign mp_estimate = v_context_q.zero ? 64'd0 : estimate_q[{v_context_q.sub, v_context_q.pair}];
-  assign mp_user_estimate = v_user_q ? mp_estimate[63:32] : mp_estimate[31:0];
+  assign vm_estimate = v_context_q.zero ? 64'd0 : estimate_q[{v_context_q.sub, v_context_q.pair}];
+  assign vm_user_estimate = v_user_q ? vm_estimate[63:32] : vm_estimate[31:0];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      mp_valid_q <= 1'b0;
+      vm_valid_q <= 1'b0;
     end else begin
-      mp_valid_q <= v_valid_q;
+      vm_valid_q <= v_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (v_valid_q) begin
-      mp_user_q <= v_user_q;
-      mp_sub_q <= v_context_q.sub;
-      mp_pair_q <= v_context_q.pair;
-      mp_slot_q <= v_context_q.slot;
-      mp_buffer_q <= v_context_q.buffer;
-      mp_last_iteration_q <= v_context_q.last_iteration;
-      mp_first_q <= v_context_q.first;
+      vm_user_q <= v_user_q;
+      vm_sub_q <= v_context_q.sub;
+      vm_pair_q <= v_context_q.pair;
+      vm_slot_q <= v_context_q.slot;
+      vm_buffer_q <= v_context_q.buffer;
+      vm_last_iteration_q <= v_context_q.last_iteration;
+      vm_first_q <= v_context_q.first;
       for (int c = 0; c < 2; c++) begin
         logic signed [15:0] old;
-        old = $signed(mp_user_estimate[16 * c +: 16]);
-        mp_pp_q[c][0] <= 24'($signed({1'b0, v_q[c][12:0]})) * 24'($signed({1'b0, stage_m_q[8:0]}));
-        mp_pp_q[c][1] <= 24'($signed({1'b0, v_q[c][12:0]})) * 24'($signed({1'b0, stage_m_q[17:9]}));
-        mp_pp_q[c][2] <= 24'($signed(v_q[c][25:13])) * 24'($signed({1'b0, stage_m_q[8:0]}));
-        mp_pp_q[c][3] <= 24'($signed(v_q[c][25:13])) * 24'($signed({1'b0, stage_m_q[17:9]}));
-        mp_negative_q[c] <= v_q[c][25];
-        mp_old_q[c] <= old;
-        mp_top_q[c] <= 17'sd32767 - 17'(old);
-        mp_bottom_q[c] <= -17'sd32767 - 17'(old);
+        old = $signed(vm_user_estimate[16 * c +: 16]);
+        vm_pp_q[c][0] <= 24'($signed({1'b0, v_q[c][12:0]})) * 24'($signed({1'b0, stage_m_q[8:0]}));
+        vm_pp_q[c][1] <= 24'($signed({1'b0, v_q[c][12:0]})) * 24'($signed({1'b0, stage_m_q[17:9]}));
+        vm_pp_q[c][2] <= 24'($signed(v_q[c][25:13])) * 24'($signed({1'b0, stage_m_q[8:0]}));
+        vm_pp_q[c][3] <= 24'($signed(v_q[c][25:13])) * 24'($signed({1'b0, stage_m_q[17:9]}));
+        vm_negative_q[c] <= v_q[c][25];
+        vm_old_q[c] <= old;
+        vm_top_q[c] <= 17'sd32767 - 17'(old);
+        vm_bottom_q[c] <= -17'sd32767 - 17'(old);
       end
     end
   end
@@ -770,48 +788,48 @@ module mud_solver (
       out_valid_q <= 1'b0;
       dm_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= mp_valid_q && mp_user_q;
-      dm_valid_q <= mp_valid_q && mp_user_q && mp_last_iteration_q;
+      out_valid_q <= vm_valid_q && vm_user_q;
+      dm_valid_q <= vm_valid_q && vm_user_q && vm_last_iteration_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mp_valid_q) begin
+    if (vm_valid_q) begin
       for (int c = 0; c < 2; c++) begin
         logic signed [45:0] total;
         logic signed [45:0] moved;
         logic signed [18:0] rounded;
         logic signed [16:0] change;
-        total = 46'(mp_pp_q[c][0]) + $signed({37'(mp_pp_q[c][1]), 9'd0}) + $signed({33'(mp_pp_q[c][2]), 13'd0}) + $signed({24'(mp_pp_q[c][3]), 22'd0})
-              + (mp_negative_q[c] ? 46'sd67108863 : 46'sd67108864);
-        moved = total - $signed({19'(mp_old_q[c]), 27'd0});
+        total = 46'(vm_pp_q[c][0]) + $signed({37'(vm_pp_q[c][1]), 9'd0}) + $signed({33'(vm_pp_q[c][2]), 13'd0}) + $signed({24'(vm_pp_q[c][3]), 22'd0})
+              + (vm_negative_q[c] ? 46'sd67108863 : 46'sd67108864);
+        moved = total - $signed({19'(vm_old_q[c]), 27'd0});
         rounded = 19'(total >>> 27);
         change = 17'(moved >>> 27);
         if (rounded > 19'sd32767) begin
-          out_delta_q[{mp_user_q, 1'(c)}] <= mp_top_q[c];
-          out_estimate_q[{mp_user_q, 1'(c)}] <= 16'sd32767;
+          out_delta_q[{vm_user_q, 1'(c)}] <= vm_top_q[c];
+          out_estimate_q[{vm_user_q, 1'(c)}] <= 16'sd32767;
         end else if (rounded < -19'sd32767) begin
-          out_delta_q[{mp_user_q, 1'(c)}] <= mp_bottom_q[c];
-          out_estimate_q[{mp_user_q, 1'(c)}] <= -16'sd32767;
+          out_delta_q[{vm_user_q, 1'(c)}] <= vm_bottom_q[c];
+          out_estimate_q[{vm_user_q, 1'(c)}] <= -16'sd32767;
         end else begin
-          out_delta_q[{mp_user_q, 1'(c)}] <= change;
-          out_estimate_q[{mp_user_q, 1'(c)}] <= rounded[15:0];
+          out_delta_q[{vm_user_q, 1'(c)}] <= change;
+          out_estimate_q[{vm_user_q, 1'(c)}] <= rounded[15:0];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mp_valid_q && mp_user_q) begin
-      out_sub_q <= mp_sub_q;
-      out_pair_q <= mp_pair_q;
-      out_slot_q <= mp_slot_q;
-      out_buffer_q <= mp_buffer_q;
+    if (vm_valid_q && vm_user_q) begin
+      out_sub_q <= vm_sub_q;
+      out_pair_q <= vm_pair_q;
+      out_slot_q <= vm_slot_q;
+      out_buffer_q <= vm_buffer_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mp_valid_q && mp_user_q && mp_first_q) begin
+    if (vm_valid_q && vm_user_q && vm_first_q) begin
       dm_terms_q <= term_gains_q;
     end
   end

@@ -576,10 +576,17 @@ module mud_terms (
 
   always_ff @(posedge clk) begin
     if (state_q == WAIT && divide_done) begin
-      if (operation_q == SCALE) begin
-        gains_q[{user_q, 5'd0} +: 16] <= quotient[15:0];
-      end else if (operation_q == WEIGHT) begin
-        gains_q[{user_q, 5'd16} +: 16] <= quotient[15:0];
+      if (operation_q == SCALE && !user_q) begin
+        gains_q[15:0] <= quotient[15:0];
+      end
+      if (operation_q == WEIGHT && !user_q) begin
+        gains_q[31:16] <= quotient[15:0];
+      end
+      if (operation_q == SCALE && user_q) begin
+        gains_q[47:32] <= quotient[15:0];
+      end
+      if (operation_q == WEIGHT && user_q) begin
+        gains_q[63:48] <= quotient[15:0];
       end
     end
   end
