@@ -385,6 +385,41 @@ def extremes():
     case.configure(4, 65535, modulations)
     case.load(4, block["columns"])
     case.group(4, 13, [30, 31, 32, 33], block)
+
+    # weak channels (h = H x 2^4) keep e at 0, so no bit of z is rounded away
+    block = case.block(30.0, modulations=modulations)
+    block["matrix"] = [[value / 32 for value in row] for row in block["matrix"]]
+    block["columns"] = quantize_channel(block["matrix"])
+    block["sigma2"] = 1 / 1024
+    if any(pair.e for noise in (0, 1) for pair in SlotTerms(block["columns"], noise, modulations).pairs):
+        raise RuntimeError("weak channel with e above 0")
+    case.configure(0, 1, modulations)
+    case.load(0, block["columns"])
+    case.group(0, 9, [40, 41, 42, 43], block)
+    case.group(0, 9, [44, 45, 46, 47], block)
+    case.configure(0, 0, modulations)
+    case.group(0, 9, [48, 49, 50, 51], block)
+
+    # weak channels (h = H x 2^6) and symbols far outside the constellation, so that
+    # estimates reach the saturation bounds from zero, from earlier estimates near
+    # the bound and from the bound itself
+    block = case.block(20.0, modulations=modulations)
+    block["matrix"] = [[value / 8 for value in row] for row in block["matrix"]]
+    block["columns"] = quantize_channel(block["matrix"])
+    outliers = (((0, -2 - 16j), (6, 12 + 12j)), ((3, 1 - 17j), (7, -14 + 14j)),
+                ((1, -15.8j), (5, 14 + 15j)), ((2, 2 - 16.2j), (4, 12 - 12j)),
+                ((4, -1 - 16j), (0, 16 + 16j)), ((5, -20j), (1, -10 + 10j)),
+                ((6, 3 - 15.9j), (2, 15 + 15j)), ((7, -24j), (3, 20 + 20j)),
+                ((0, -18j), (2, -1 - 16j)), ((1, 1 - 16.4j), (6, -17 - 17j)),
+                ((3, -2 - 19j), (5, 16 + 1j)), ((4, -16.1j), (7, 14 - 14j)))
+    case.configure(1, 1, modulations)
+    case.load(1, block["columns"])
+    for tag, chosen in enumerate(outliers, 52):
+        points = case.source.symbols(modulations)
+        for user, value in chosen:
+            points[user] = value
+        received = case.source.receive(block["matrix"], points, block["sigma2"] / 64)
+        case.send(1, 10, tag, quantize_samples(received))
     return case
 
 

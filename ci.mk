@@ -1,0 +1,21 @@
+# checks of the sources and the sign-off runs that CI makes
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: check-cases bench ci-signoff ci-early model-check
+
+model-check:
+	python3 model/mud_model.py --selftest
+	python3 model/widths.py --check
+
+# the committed cases must equal the generator's output
+check-cases:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases > /dev/null
+	diff -r -q tests/cases build/cases --exclude=README.rst
+
+ci-signoff:
+	signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+ci-early: $(BUILD)/5_place.odb
+	signoff run signoff/mud.toml --early $(BUILD)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
