@@ -575,7 +575,9 @@ Clock gating and scan
 ---------------------
 
 Registers with an enable are clock gated by ``ICGx1`` cells that synthesis
-inserts. A register with a synchronous reset takes a gate whose enable
+inserts, one gate for every enable that drives at least four flops.
+Narrower registers keep their enable as a multiplexer, because a gate
+would cost more area than it saves. A register with a synchronous reset takes a gate whose enable
 includes that reset, because otherwise a reset with the enable low would not
 reach it. Synthesis ties the gates' test enable low, and the flow connects
 it to ``scan_en``. After placement every flop joins one of 20 chains,
@@ -588,32 +590,33 @@ Floorplan
 The outline is a 3:2 rectangle with its long side horizontal, sized for 53%
 utilization, counted as standard cells with scan flops, taps and macros
 over the core. It was derived from the first full-size synthesis and is
-fixed at RTL freeze. The core is inset 2.16 um (eight rows) on every side.
+fixed at RTL freeze. Until then the utilization at the floorplan must stay
+within 2 points of 53%. The core is inset 2.16 um (eight rows) on every
+side.
 
 .. table:: Outline
 
-   ===========================================  ================
+   ===========================================  ==================
    quantity                                     value
-   ===========================================  ================
-   cells after synthesis, macros aside          154,655
-   flops among them (``DFFHQNx1``)              16,937
-   standard cell area after synthesis           19,279 um2
-   scan flops, 16,937 x 0.0729 um2              1,235 um2
-   taps and end caps, 6,286 x 0.0146 um2        92 um2
+   ===========================================  ==================
+   cells after synthesis, macros aside          156,248
+   flops among them (``DFFHQNx1``)              17,181
+   standard cell area after synthesis           19,475 um2
+   scan flops, 17,181 x 0.0729 um2              1,252 um2
+   taps and end caps, 6,939 x 0.0292 um2        202 um2
    macros                                       5,511 um2
-   total                                        26,116 um2
-   core at 53%                                  49,276 um2
-   core, rounded to rows and sites              273.51 x 180.90 um
-   die                                          277.83 x 185.22 um
-   utilization at the floorplan                 52.8%
-   ===========================================  ================
+   total                                        26,440 um2
+   core at 53%                                  49,888 um2
+   nearest core on the row and site grid        274.32 x 181.44 um
+   die                                          278.64 x 185.76 um
+   utilization at the floorplan                 53.1%
+   ===========================================  ==================
 
-The synthesized size is about three times the planned 50,000 cells. It
-exceeds the sign-off ceiling of 100,000 cells, and that miss stands until
-the RTL is reduced.
+The synthesized size is about three times the planned 50,000 cells, and
+above the sign-off ceiling of 100,000 cells.
 
 Data flows from west to east. The ingress pins sit at the middle of the west
-edge, with a strip of 12 um along it for the ingress registers, and the
+edge, a strip of 12 um is left along it for the ingress registers, and the
 symbol SRAM stands just east of that strip. The solver and the reduction
 tree take the middle of the die. Each lane's channel SRAM and residual SRAM
 stand side by side against the north edge (lanes 0 and 1) or the south edge
@@ -627,16 +630,16 @@ face the center line. The terms SRAM stands at the middle of the north edge.
    ==================  =========================  ================  ===========
    use                 macro                      lower left (um)   orientation
    ==================  =========================  ================  ===========
-   lane 0 channel      ``fakeram_256x64``         71.82, 141.02     ``MY``
-   lane 0 residual     ``fakeregfile_64x64``      94.55, 155.04     ``MY``
-   lane 1 channel      ``fakeram_256x64``         189.27, 141.02    ``R0``
-   lane 1 residual     ``fakeregfile_64x64``      174.91, 155.04    ``R0``
-   lane 2 channel      ``fakeram_256x64``         71.82, 2.16       ``MY``
-   lane 2 residual     ``fakeregfile_64x64``      94.55, 2.16       ``MY``
-   lane 3 channel      ``fakeram_256x64``         189.27, 2.16      ``R0``
-   lane 3 residual     ``fakeregfile_64x64``      174.91, 2.16      ``R0``
-   terms               ``fakeram7_128x64``        130.57, 161.42    ``R0``
-   symbols             ``fakeram_256x128``        14.15, 50.59      ``MY``
+   lane 0 channel      ``fakeram_256x64``         72.25, 141.60     ``MY``
+   lane 0 residual     ``fakeregfile_64x64``      94.99, 155.57     ``MY``
+   lane 1 channel      ``fakeram_256x64``         189.70, 141.60    ``R0``
+   lane 1 residual     ``fakeregfile_64x64``      175.34, 155.57    ``R0``
+   lane 2 channel      ``fakeram_256x64``         72.25, 2.16       ``MY``
+   lane 2 residual     ``fakeregfile_64x64``      94.99, 2.16       ``MY``
+   lane 3 channel      ``fakeram_256x64``         189.70, 2.16      ``R0``
+   lane 3 residual     ``fakeregfile_64x64``      175.34, 2.16      ``R0``
+   terms               ``fakeram7_128x64``        130.95, 162.00    ``R0``
+   symbols             ``fakeram_256x128``        14.15, 50.88      ``MY``
    ==================  =========================  ================  ===========
 
 Macros are placed flush with the core edge, so that no row too short for a
@@ -648,17 +651,17 @@ but lets repair buffers in.
 
 .. table:: Pins
 
-   ===================================  ======  ===============================
+   ===================================  ======  ================================
    ports                                edge    place
-   ===================================  ======  ===============================
+   ===================================  ======  ================================
    ``s_axis_*``                         west    middle, in bit order
    ``m_axis_*``                         east    middle, in bit order
-   ``clk``                              south   1 um from the southwest corner
+   ``clk``                              south   3.2 um from the southwest corner
    ``rst_n``, ``packet_error``          south   at a tenth of the width
    ``scan_in``                          south   west half, in bit order
    ``scan_en``, ``test_mode``           south   middle
    ``scan_out``                         south   east half, in bit order
-   ===================================  ======  ===============================
+   ===================================  ======  ================================
 
 Pins on the west and east edges are on M4, those on the south edge on M5,
 0.48 um apart at least.

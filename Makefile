@@ -1,0 +1,66 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+BUILD := build/mud
+RTL := $(sort $(wildcard rtl/*.sv))
+TOOLS := $(shell yosys -V) $(shell openroad -version)
+
+.PHONY: flow synth floorplan pdn scan place check-floorplan FORCE
+flow: place check-floorplan
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_place.odb
+
+# The build folder lives under /var/cache, where a fresh checkout (and CI)
+# finds the stages of earlier runs.
+build:
+	mkdir -p /var/cache/mud-build
+	ln -s /var/cache/mud-build build
+
+# A stage's stamp holds the checksums of its inputs and the tool versions,
+# and is rewritten only when they change, so that a stage reruns on a change
+# of content and never on a change of date alone.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS) threads $(NUM_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAGE_TCL := flow/kit.tcl flow/settings.tcl flow/load.tcl
+
+# a stage writes its log and shows its end only when it fails
+run = $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(2).log; exit 1; }
+
+$(BUILD)/1_synth.sha256: $(RTL) flow/kit.tcl flow/synth.tcl flow/abc.script FORCE | build
+	$(stamp)
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
+	$(call run,yosys -c flow/synth.tcl,1_synth)
+
+$(BUILD)/2_floorplan.sha256: $(BUILD)/1_synth.v $(STAGE_TCL) flow/floorplan.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
+	$(call run,openroad -no_init -exit flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_pdn.sha256: $(BUILD)/2_floorplan.odb $(STAGE_TCL) flow/pdn.tcl FORCE
+	$(stamp)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256
+	$(call run,openroad -no_init -exit flow/pdn.tcl,3_pdn)
+
+$(BUILD)/4_scan.sha256: $(BUILD)/3_pdn.odb $(STAGE_TCL) flow/scan.tcl FORCE
+	$(stamp)
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.sha256
+	$(call run,openroad -no_init -exit flow/scan.tcl,4_scan)
+
+$(BUILD)/5_place.sha256: $(BUILD)/4_scan.odb $(STAGE_TCL) flow/place.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/5_place.odb: $(BUILD)/5_place.sha256
+	$(call run,openroad -no_init -exit flow/place.tcl,5_place)
+
+check-floorplan: $(BUILD)/5_place.odb
+	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+include ci.mk

@@ -1,0 +1,36 @@
+source flow/kit.tcl
+
+# floorplan
+set target_utilization 53.0
+set die_width 278.64
+set die_height 185.76
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_halo 1.08
+set channel_width 12.0
+set ingress_strip 12.0
+set lane_offset 36.0
+set lane_gap 6.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_$primary
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_width 0.8
+set strap_spacing 0.5
+set strap_pitch_vertical 2.6
+set strap_pitch_horizontal 5.2
+set stack_columns 2
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+
+# scan
+set scan_chains 20
+
+# placement and routing
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4

@@ -1,0 +1,64 @@
+yosys -import
+source flow/kit.tcl
+file mkdir $build_dir/reports
+
+set rtl_files [lsort [glob rtl/*.sv]]
+set clock_period 1000
+set clock_gate_cell ICGx1_ASAP7_75t_$primary
+set clock_gate_min_flops 4
+set abc_driver BUFx2_ASAP7_75t_$primary
+set abc_load 3.9
+
+# cells and macros as black boxes
+set ss_libs [cell_libraries SS]
+foreach lib [concat $ss_libs $macro_libs] {
+    read_liberty -lib $lib
+}
+
+# design
+read_slang -D SYNTHESIS --top $design {*}$rtl_files
+hierarchy -check -top $design
+synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+
+# clockgate leaves out a register whose reset acts regardless of its enable
+# ($_SDFFE_). Its reset is folded into the enable instead, so that the gate
+# opens for the reset too, and the per-bit copies of that OR are merged.
+dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x -cell {$_SDFF_PP?_} x -cell {$_SDFFCE_PP?P_} x
+opt_merge
+opt_clean
+
+# clock gates with the test enable tied low until scan insertion
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+
+# register names for equivalence
+yosys rename -wire {t:$_*DFF*}
+opt -purge
+
+# flops and logic
+set seq_lib [lsearch -inline $ss_libs *SEQ_[lindex $flavours 0]_*]
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load"
+close $constraints
+set lib_args {}
+foreach lib $ss_libs {
+    lappend lib_args -liberty $lib
+}
+abc -script flow/abc.script {*}$lib_args {*}$dont_use_args -D $clock_period -constr $build_dir/abc.constr
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# reports and netlist
+tee -o $build_dir/reports/synth_check.rpt check -assert -mapped
+tee -o $build_dir/reports/synth_stat.rpt stat {*}$lib_args
+write_verilog -noexpr -noattr -nohex -nodec $build_dir/1_synth.v
