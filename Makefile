@@ -15,11 +15,10 @@ pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 
-# The build folder lives under /var/cache, where a fresh checkout (and CI)
-# finds the stages of earlier runs.
+# A checkout without build/ gets a plain folder, so that CI starts empty.
+# A developer links build/ to a folder under /var/cache by hand instead.
 build:
-	mkdir -p /var/cache/mud-build
-	ln -s /var/cache/mud-build build
+	mkdir -p build
 
 # A stage's stamp holds the checksums of its inputs and the tool versions,
 # and is rewritten only when they change, so that a stage reruns on a change

@@ -32,14 +32,14 @@ Yosys, and the mutant run gives:
 
 .. table:: Mutants and coverage at 979f5fb
 
-   ======================  =======  ======
-   figure                  result   bar
-   ======================  =======  ======
-   lines covered           99.6%    90%
-   branches covered        98.4%    90%
-   mutants caught          26 of 30 26
-   control mutants caught  19 of 20 14
-   ======================  =======  ======
+   ======================  ========  ======
+   figure                  result    bar
+   ======================  ========  ======
+   lines covered           99.6%     90%
+   branches covered        98.4%     90%
+   mutants caught          26 of 30  26
+   control mutants caught  19 of 20  14
+   ======================  ========  ======
 
 The synthesized netlist written before this change carried the same fault,
 so every netlist from before 979f5fb is void. Gate-level simulation, which

@@ -1,0 +1,86 @@
+# Linlithgow-MUD
+
+Linlithgow-MUD is a 32-antenna, 8-user massive-MIMO uplink soft-output
+detector. It equalizes by MMSE two-coordinate descent (four iterations of
+four user pairs, each pair solved through the adjugate of its regularized
+2x2 sub-Gram matrix) and writes 6-bit max-log LLRs for QPSK, 16-QAM and
+64-QAM. It is one flat ASAP7 hard macro (level `mud`, top `mud_top`) with
+ten SRAM macros, clocked at 1.0 GHz, with 64-bit AXI4-Stream ports for
+channel estimates, samples and configuration in, and LLRs out.
+
+![placed layout](runs/layout.png)
+
+The picture is the placed database of run r03 (macros in green, cells and M1 and M2 in purple).
+
+## Targets and results
+
+Figures come from the commit and run named in each row (runs are listed
+in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
+
+| target | required | measured | commit, run |
+|---|---|---|---|
+| bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass | f43a99a, `signoff --only bench` |
+| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
+| line and branch coverage | 90% | 99.6% and 98.4% | 979f5fb, r01 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | f43a99a, `signoff --only mutants` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -0.85 ps placed, ideal clocks | f752268, r03 |
+| hold at FF | no violation | not measured (no clock tree) | |
+| cells | about 50,000 planned, sign-off setting 100,000 | 156,248 synthesized, 158,027 placed | f752268, r02 |
+| outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
+| scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
+| skew and insertion delay | 80 ps and 350 ps | not measured (no clock tree) | |
+| Vt mix | SLVT at most 28%, RVT at least 30% | not measured (no routed database) | |
+| static IR drop | 3% per rail | not measured | |
+| DRC, LVS, antennas | clean | not run | |
+
+
+## Status
+
+The design is not signed off. The RTL, the model and the testbench are
+complete at full size, and `signoff run --only lock,design,bench,coverage,mutants`
+passes. The flow runs from synthesis through placement, where setup is met
+within 1 ps with ideal clocks, and `signoff run --early` on the placed
+database passes lock, taps, constraints and exceptions. The clock tree,
+routing, GDS, the whole sign-off run and the leakage recovery have not been
+run to completion. Items that fail stand in `signoff/pending`.
+
+The synthesized design is three times the planned 50,000 cells. Its 149,567
+logic cells stand just below the sign-off size bar of 150,000, and the
+outline was sized from this synthesis, so the die is 278.64 x 185.76 um and
+not the planned 190 x 127 um (`runs/r02-first-placement.rst`).
+
+The RTL is not frozen yet.
+
+The design is one flat level, so the requirements' flat timing across a
+hierarchy does not apply.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | algorithm, schedule, number formats, memories, unit boundaries, reset, scan, floorplan |
+| `doc/interface.rst` | ports, packet formats, LLR output, ordering and hazards, reset |
+| `doc/design_review.rst` | review findings and the runs that cover them |
+| `tests/README.rst`, `tests/cases/README.rst` | testbench runs and vector format |
+| `runs/README.rst` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The build needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
+Verilog, KLayout, Python 3 and the sign-off command `signoff`, which is the
+project's sign-off: only its `SIGNOFF PASS` signs the design off. The ASAP7
+platform is taken from `$FLOW_HOME/platforms/asap7`.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/mud/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make -f ci.mk model-check check-cases` | model self-test, widths against floating-point descent, vectors up to date |
+| `make -f ci.mk ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `bash .ci/run` | what CI runs |
+
+`build/` is a link to a folder under `/var/cache`, made by hand (or by
+`make build`), so that results survive a new checkout. Every stage records
+the checksums of its inputs and reruns only when they change.
