@@ -38,6 +38,6 @@ stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
 
 [power]
-workload = "case=workload"
+workload = "case=workload,max_cycles_per_re=261"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
