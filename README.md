@@ -49,7 +49,14 @@ logic cells stand just below the sign-off size bar of 150,000, and the
 outline was sized from this synthesis, so the die is 278.64 x 185.76 um and
 not the planned 190 x 127 um (`runs/r02-first-placement.rst`).
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 979f5fb, the last commit that changed `rtl/`.
+The outline in use is fixed with it: die 278.64 x 185.76 um, core
+274.32 x 181.44 um, 53.1% utilization at the floorplan. A later RTL change
+needs a reason from a report, a review or a failing test.
+
+CI (`.ci/run`) took 2,113 s from a fresh clone with an empty build folder
+and 6 threads, with all six steps passing. The flow through placement is
+28 minutes of it.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
