@@ -63,3 +63,4 @@ check-floorplan: $(BUILD)/5_place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 include ci.mk
+include flow/backend.mk

@@ -1,0 +1,73 @@
+BACKEND_TCL := $(STAGE_TCL) flow/backend_settings.tcl
+SIM := $(BUILD)/sim
+VIEWS := $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_ss.lib
+
+.PHONY: cts grt route eco leakage final views check-clock check-vt scan-shift xcheck
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
+leakage: $(BUILD)/10_leakage.odb
+final: $(BUILD)/final.gds
+views: $(VIEWS) $(BUILD)/final_ff.lib
+
+$(BUILD)/6_cts.sha256: $(BUILD)/5_place.odb $(BACKEND_TCL) flow/cts.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha256
+	$(call run,openroad -no_init -exit flow/cts.tcl,6_cts)
+
+$(BUILD)/7_grt.sha256: $(BUILD)/6_cts.odb $(BACKEND_TCL) flow/grt.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha256
+	$(call run,openroad -no_init -exit flow/grt.tcl,7_grt)
+
+$(BUILD)/8_route.sha256: $(BUILD)/7_grt.odb $(BACKEND_TCL) flow/drt.tcl FORCE
+	$(stamp)
+$(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
+	$(call run,openroad -no_init -exit flow/drt.tcl,8_route)
+
+$(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/9_eco.odb $(BUILD)/9_eco.spef &: $(BUILD)/9_eco.sha256
+	$(call run,openroad -no_init -exit flow/eco.tcl,9_eco)
+
+# leakage at TT is recorded on both sides of the recovery
+$(BUILD)/10_leakage.sha256: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef $(BACKEND_TCL) flow/leakage.tcl scripts/check_vt.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/10_leakage.odb: $(BUILD)/10_leakage.sha256
+	$(call run,DB=$(BUILD)/9_eco.odb REPORT=$(BUILD)/reports/leakage_before.rpt VT_RECORD_ONLY=1 openroad -no_init -exit scripts/check_vt.tcl,leakage_before)
+	$(call run,openroad -no_init -exit flow/leakage.tcl,10_leakage)
+	$(call run,DB=$@ REPORT=$(BUILD)/reports/leakage_after.rpt VT_RECORD_ONLY=1 openroad -no_init -exit scripts/check_vt.tcl,leakage_after)
+
+$(BUILD)/final.sha256: $(BUILD)/10_leakage.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/final.tcl flow/stream.py FORCE
+	$(stamp)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.sha256
+	$(call run,openroad -no_init -exit flow/final.tcl,final)
+
+# one session a corner; the slow one also writes the corner-free views
+$(BUILD)/views.sha256: $(BUILD)/final.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(VIEWS) &: $(BUILD)/views.sha256
+	$(call run,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl,views_ss)
+$(BUILD)/final_ff.lib: $(BUILD)/views.sha256 $(BUILD)/final.spef
+	$(call run,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl,views_ff)
+
+# own checks
+check-clock: $(BUILD)/final.odb $(BUILD)/final.spef
+	openroad -no_init -exit scripts/check_clock.tcl 2>&1 | tee $(BUILD)/logs/check_clock.log
+
+check-vt: $(BUILD)/final.odb
+	openroad -no_init -exit scripts/check_vt.tcl 2>&1 | tee $(BUILD)/logs/check_vt.log
+
+$(SIM)/cells.v: scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@
+
+scan-shift: $(BUILD)/final.v $(SIM)/cells.v
+	NETLIST=$(BUILD)/final.v TABLE=$(SIM)/chains.txt openroad -no_init -exit scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/logs/scan_chains.log
+	iverilog -g2012 -s scan_shift_tb -o $(SIM)/scan_shift.vvp scripts/scan_shift_tb.sv $(BUILD)/final.v $(SIM)/cells.v models/*.sv
+	vvp -n $(SIM)/scan_shift.vvp +table=$(SIM)/chains.txt 2>&1 | tee $(BUILD)/logs/scan_shift.log
+
+xcheck: $(BUILD)/1_synth.v $(SIM)/cells.v
+	iverilog -g2012 -s xcheck_tb -o $(SIM)/xcheck.vvp scripts/xcheck_tb.sv $(BUILD)/1_synth.v $(SIM)/cells.v models/*.sv
+	vvp -n $(SIM)/xcheck.vvp 2>&1 | tee $(BUILD)/logs/xcheck.log

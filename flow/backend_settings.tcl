@@ -1,0 +1,45 @@
+# a scratch run reads and writes another folder
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir $::env(BUILD_DIR)
+}
+set reports_dir $build_dir/reports
+file mkdir $reports_dir
+
+# clock tree. Its buffers are SLVT, which takes about 50 ps off the
+# insertion delay of an LVT tree. Twice the minimum width is not allowed on
+# M6 and M7 (M6.W.3 in the kit's deck), so the trunk takes three times.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_reach 15
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set clock_wire_layer M5
+set clock_upper_layers M6-M7
+set trunk_width 0.096
+set trunk_spacing 0.064
+set skew_limit 80
+set insertion_limit 350
+
+# timing repair, in the constraints' ps
+set setup_margin 20
+set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_$primary
+
+# routing
+set layer_adjustment 0.25
+set detail_route_iterations 64
+
+# fill, in every flavour, since the filler beside a cell takes its implant
+set fill_cells {}
+foreach flavour $flavours {
+    lappend fill_cells FILLERxp5_ASAP7_75t_[flavour_tag $flavour] FILLER_ASAP7_75t_[flavour_tag $flavour]
+}
+
+# leakage recovery, in percent of the standard cells
+set slvt_limit 28.0
+set rvt_floor 30.0
+set leakage_slack_margin 40
+
+# abstract and timing views
+set view_corners {ss ff}

@@ -1,0 +1,233 @@
+source flow/load.tcl
+source flow/backend_settings.tcl
+read_db $build_dir/5_place.odb
+estimate_wires
+# the platform's clock estimate of 51 ohm/um is about M2's; the tree runs higher
+set_wire_rc -clock -layer $clock_wire_layer
+read_constraints constraints/func.sdc
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# The tree builder would give the SRAMs a tree of their own and clock them
+# well before the flops, so their clock pins leave the net here and are hung
+# on the register tree once it is built.
+set macro_clocks [dict create]
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $macro_masters} {
+        dict lappend macro_clocks $inst $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: clock pins of [dict size $macro_clocks] SRAMs set aside"
+
+# tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets -apply_ndr none
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# the leaf buffers of the ungated tree: repeaters, reached through
+# repeaters only, that clock a flop
+proc ungated_leaves {net} {
+    set leaves {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst] || [output_net $inst] eq "NULL"} {
+            continue
+        }
+        set flops 0
+        foreach load [loads [output_net $inst]] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {$flops} {
+            lappend leaves $inst
+        }
+        lappend leaves {*}[ungated_leaves [output_net $inst]]
+    }
+    return $leaves
+}
+
+# Each SRAM gets a buffer of its own at its clock pins, fed from the input
+# of the nearest leaf buffer, so that its clock arrives with the flops'.
+# Hung on the leaf net itself, its 25 fF pins and the wire to them would
+# slow that net. Where that leaf is far, a second buffer beside it carries
+# the clock over, because the SRAM's buffer would otherwise see a slow edge
+# at the end of a long branch.
+set leaves [ungated_leaves $clock_net]
+if {![llength $leaves]} {
+    error "cts: no leaf buffer of the clock tree clocks a flop"
+}
+set index 0
+dict for {macro pins} $macro_clocks {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set feed [input_net $nearest]
+    if {$nearest_distance > $macro_clock_reach * $dbu} {
+        set repeater [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_feed_$index]
+        set net [odb::dbNet_create $block clknet_macro_feed_$index]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $net
+        $repeater setLocation {*}[$nearest getLocation]
+        $repeater setPlacementStatus PLACED
+        set feed $net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked from the input of %s, %.1f um from its pins" [$macro getName] [$nearest getName] [um $nearest_distance]]
+    incr index
+}
+detailed_placement
+global_connect
+
+# The trunk is the path from the clock pin at the southwest corner to the
+# root buffer, the one nearest the die center. It gets a wide rule, and in
+# routing, like every clock net that clocks no register, the upper layers.
+set die [$block getDieArea]
+set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set root ""
+set level [list $clock_net]
+for {set depth 0} {$depth < 6} {incr depth} {
+    set next {}
+    foreach net $level {
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {![is_repeater $inst] || [output_net $inst] eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+            if {$root eq "" || $distance < $root_distance} {
+                set root $inst
+                set root_distance $distance
+            }
+            lappend next [output_net $inst]
+        }
+    }
+    set level $next
+}
+set trunk {}
+set net [input_net $root]
+while {$net ne $clock_net} {
+    set trunk [linsert $trunk 0 $net]
+    set net [input_net [driver $net]]
+}
+set trunk [linsert $trunk 0 $clock_net]
+
+lassign [split $clock_upper_layers -] bottom top
+create_ndr -name clock_trunk -width "$bottom $trunk_width $top $trunk_width" -spacing "$bottom $trunk_spacing $top $trunk_spacing"
+set rule [$block findNonDefaultRule clock_trunk]
+foreach net $trunk {
+    $net setNonDefaultRule $rule
+}
+lassign [$root getLocation] x y
+puts [format "cts: trunk of %d nets to %s at %.1f, %.1f um, %.1f um from the die center" \
+    [llength $trunk] [$root getName] [um $x] [um $y] [um $root_distance]]
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+
+report_clock_skew -setup > $reports_dir/cts_skew.rpt
+report_clock_latency > $reports_dir/cts_latency.rpt
+set summary $reports_dir/cts_summary.rpt
+tee -file $summary {puts "after the tree"}
+tee -file $summary -append {report_worst_slack -max}
+tee -file $summary -append {report_tns -max}
+tee -file $summary -append {report_worst_slack -min}
+tee -file $summary -append {report_tns -min}
+
+# timing repair at both corners, setup first
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/cts_setup.rpt
+report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/cts_hold.rpt
+tee -file $summary -append {puts "after repair"}
+tee -file $summary -append {report_worst_slack -max}
+tee -file $summary -append {report_tns -max}
+tee -file $summary -append {report_worst_slack -min}
+tee -file $summary -append {report_tns -min}
+tee -file $summary -append {report_design_area}
+
+write_db $build_dir/6_cts.odb

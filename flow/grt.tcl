@@ -1,0 +1,43 @@
+source flow/load.tcl
+source flow/backend_settings.tcl
+read_db $build_dir/6_cts.odb
+estimate_wires
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_dont_use $dont_use
+
+# The clock nets that drive no register, the trunk and the upper levels of
+# the tree, take the clock range. The leaf nets route as signals.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_upper_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+global_route -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+tee -file $reports_dir/grt_summary.rpt {report_worst_slack -max}
+tee -file $reports_dir/grt_summary.rpt -append {report_tns -max}
+tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -min}
+tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
+
+# repair on the routed estimate, rerouting only what changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_repair.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/grt_setup.rpt
+report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_electrical.rpt
+tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -max}
+tee -file $reports_dir/grt_summary.rpt -append {report_tns -max}
+tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -min}
+tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
+tee -file $reports_dir/grt_summary.rpt -append {report_design_area}
+
+write_db $build_dir/7_grt.odb

@@ -1,0 +1,132 @@
+source flow/load.tcl
+source flow/backend_settings.tcl
+read_db $build_dir/9_eco.odb
+estimate_wires
+read_spef -corner ss $build_dir/9_eco.spef
+read_spef -corner ff $build_dir/9_eco.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+set block [ord::get_db_block]
+set rvt [flavour_tag RVT]
+set slvt [flavour_tag SLVT]
+
+# The clock network keeps its cells: a slower clock buffer moves every
+# register behind it, which the slack of a single cell does not show.
+set clock_cells [dict create]
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $clock_cells $inst]} {
+            continue
+        }
+        if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+            dict set clock_cells $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+proc flavour_counts {} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [$::block getInsts] {
+        if {[regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base tag] && ![regexp {^(TAPCELL|FILLER|DECAP)} $base]} {
+            dict incr counts $tag
+        }
+    }
+    return $counts
+}
+
+proc worst_setup_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc swap {inst tag} {
+    regexp {^(\w+)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> base
+    replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_$tag
+}
+
+set counts [flavour_counts]
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set floor [expr {min(0.0, $start_setup)}]
+set summary $reports_dir/leakage_summary.rpt
+set channel [open $summary w]
+puts $channel [format "before: LVT %d, RVT %d, SLVT %d of %d cells; setup %.1f ps, hold %.1f ps" \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $cells $start_setup $start_hold]
+
+# Cells are swapped to RVT in batches, those with the most slack first:
+# SLVT cells until SLVT is within its limit, then LVT cells until RVT
+# reaches its floor. A swapped cell whose slack falls below the start's
+# worst, or below zero, goes back.
+foreach {from enough} [list \
+        $slvt {[dict get $counts SL] <= $slvt_limit * $cells / 100.0} \
+        [flavour_tag LVT] {[dict get $counts R] >= $rvt_floor * $cells / 100.0}] {
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $clock_cells $inst]} {
+            continue
+        }
+        if {[regexp "^(\\w+)_ASAP7_75t_$from\$" [[$inst getMaster] getName] -> base] && ![regexp {^(TAPCELL|FILLER|DECAP|TIE)} $base]} {
+            set slack [worst_setup_slack $inst]
+            if {$slack > $leakage_slack_margin} {
+                lappend candidates [list $slack $inst]
+            }
+        }
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    puts "leakage: [llength $candidates] ${from}VT cells with more than $leakage_slack_margin ps of slack"
+
+    set position 0
+    set batch 2000
+    while {![expr $enough] && $position < [llength $candidates]} {
+        set swapped {}
+        foreach entry [lrange $candidates $position [expr {$position + $batch - 1}]] {
+            swap [lindex $entry 1] $rvt
+            lappend swapped [lindex $entry 1]
+        }
+        incr position $batch
+        set returned 0
+        foreach inst $swapped {
+            if {[worst_setup_slack $inst] < $floor} {
+                swap $inst $from
+                incr returned
+            }
+        }
+        set counts [flavour_counts]
+        puts [format "leakage: %d swapped, %d back; LVT %d, RVT %d, SLVT %d; setup %.1f ps" \
+            [llength $swapped] $returned [dict get $counts L] [dict get $counts R] [dict get $counts SL] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    }
+}
+
+set end_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set end_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts $channel [format "after:  LVT %d, RVT %d, SLVT %d of %d cells; setup %.1f ps, hold %.1f ps" \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] $cells $end_setup $end_hold]
+puts $channel [format "SLVT %.2f%% (at most %.1f%%), RVT %.2f%% (at least %.1f%%)" \
+    [expr {100.0 * [dict get $counts SL] / $cells}] $slvt_limit [expr {100.0 * [dict get $counts R] / $cells}] $rvt_floor]
+close $channel
+
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/leakage_setup.rpt
+if {$end_setup < $floor} {
+    error [format "leakage recovery left setup at %.1f ps, below %.1f ps" $end_setup $floor]
+}
+write_db $build_dir/10_leakage.odb
