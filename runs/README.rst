@@ -13,8 +13,12 @@ reached. Records of the runs that decided something are beside this file.
    r01   979f5fb   RTL and mutants   \-           \-          \-    \-        \-   \-           ``r01-yosys-part-select``
    r02   f752268   placement         -245.45      -31,068     \-    \-        \-   26,766       ``r02-first-placement``
    r03   f752268   placement         -0.85        -0.85       \-    \-        \-   26,771       ``r02-first-placement``
+   r04   e84b604   clock tree        -10.77       -16         -92   \-        \-   28,641       ``r04-clock-tree-trial``
+   r05   e84b604   clock tree        -10.86       -16         -81   \-        \-   28,638       ``r04-clock-tree-trial``
+   r06   e84b604   global route      -80.05       -6,778      -85   0         \-   28,641       ``r04-clock-tree-trial``
    ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
 
-Run r02 is placement without setup repair, and r03 the same with it. The
-layout picture ``layout.png`` is the placed database of r03, drawn by
+Run r02 is placement without setup repair, and r03 the same with it. Runs
+r04 to r06 are trials of the back end on r03's database; r06 starts from
+r04's tree. The layout picture ``layout.png`` is the placed database of r03, drawn by
 ``make picture`` (``scripts/layout_png.py``).
