@@ -11,7 +11,8 @@ file mkdir $reports_dir
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx24_ASAP7_75t_SL
-set macro_clock_reach 15
+set macro_clock_delays 4
+set macro_clock_tolerance 10
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_wire_layer M5

@@ -76,40 +76,53 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# the leaf buffers of the ungated tree: repeaters, reached through
-# repeaters only, that clock a flop
-proc ungated_leaves {net} {
-    set leaves {}
+# nets of the ungated network, reached from the clock pin through
+# repeaters, that clock a gate
+proc gate_nets {net} {
+    set found {}
+    set gates 0
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
-        if {![is_repeater $inst] || [output_net $inst] eq "NULL"} {
-            continue
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            incr gates
+        } elseif {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+            lappend found {*}[gate_nets [output_net $inst]]
         }
-        set flops 0
-        foreach load [loads [output_net $inst]] {
-            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                incr flops
-            }
-        }
-        if {$flops} {
-            lappend leaves $inst
-        }
-        lappend leaves {*}[ungated_leaves [output_net $inst]]
     }
-    return $leaves
+    if {$gates} {
+        lappend found $net
+    }
+    return $found
 }
 
-# Each SRAM gets a buffer of its own at its clock pins, fed from the input
-# of the nearest leaf buffer, so that its clock arrives with the flops'.
-# Hung on the leaf net itself, its 25 fF pins and the wire to them would
-# slow that net. Where that leaf is far, a second buffer beside it carries
-# the clock over, because the SRAM's buffer would otherwise see a slow edge
-# at the end of a long branch.
-set leaves [ungated_leaves $clock_net]
-if {![llength $leaves]} {
-    error "cts: no leaf buffer of the clock tree clocks a flop"
+proc latency {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {[dict exists $arrivals clk ss] ? 1e12 * [dict get $arrivals clk ss] : 0.0}]
+}
+
+proc add_buffer {master name location input} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Each SRAM takes its clock from the nearest net that clocks a gate, where
+# the clock is still about a gate and a subtree ahead of the flops, through
+# a buffer there and one at its pins. Delay buffers are added beside the
+# first until its latency comes within the tolerance of the flops' median.
+# Hung on a leaf net of the flops, its 25 fF pins and the wire to them
+# would slow that net and its flops.
+set feeds [gate_nets $clock_net]
+if {![llength $feeds]} {
+    error "cts: no net of the clock tree clocks a gate"
 }
 set index 0
+set chains [dict create]
 dict for {macro pins} $macro_clocks {
     set pin_x 0
     set pin_y 0
@@ -119,40 +132,24 @@ dict for {macro pins} $macro_clocks {
         set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
     }
     set nearest ""
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
+    foreach net $feeds {
+        lassign [[driver $net] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $leaf
+            set nearest $net
             set nearest_distance $distance
         }
     }
-    set feed [input_net $nearest]
-    if {$nearest_distance > $macro_clock_reach * $dbu} {
-        set repeater [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_feed_$index]
-        set net [odb::dbNet_create $block clknet_macro_feed_$index]
-        $net setSigType CLOCK
-        [$repeater findITerm A] connect $feed
-        [$repeater findITerm Y] connect $net
-        $repeater setLocation {*}[$nearest getLocation]
-        $repeater setPlacementStatus PLACED
-        set feed $net
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
+    set start [[driver $nearest] getLocation]
+    set feed [add_buffer $clock_buffer clkbuf_macro_feed_$index $start $nearest]
+    set last [add_buffer $macro_clock_buffer clkbuf_macro_$index [list $pin_x $pin_y] $feed]
     foreach iterm $pins {
-        $iterm connect $net
+        $iterm connect $last
     }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked from the input of %s, %.1f um from its pins" [$macro getName] [$nearest getName] [um $nearest_distance]]
+    dict set chains $index [list $macro $feed $start [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
+    puts [format "cts: %s clocked from %s, %.1f um from its pins" [$macro getName] [$nearest getName] [um $nearest_distance]]
     incr index
 }
-detailed_placement
-global_connect
 
 # The trunk is the path from the clock pin at the southwest corner to the
 # root buffer, the one nearest the die center. It gets a wide rule, and in
@@ -202,7 +199,45 @@ puts [format "cts: trunk of %d nets to %s at %.1f, %.1f um, %.1f um from the die
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+detailed_placement
+global_connect
 estimate_parasitics -placement
+
+# delay to match the flops
+sta::worst_slack_cmd max
+set flop_latencies {}
+foreach pin [all_registers -clock_pins] {
+    set value [latency $pin]
+    if {$value > 0} {
+        lappend flop_latencies $value
+    }
+}
+set flop_latencies [lsort -real $flop_latencies]
+set target [lindex $flop_latencies [expr {[llength $flop_latencies] / 2}]]
+for {set round 0} {$round < $macro_clock_delays} {incr round} {
+    set late 1
+    dict for {index chain} $chains {
+        lassign $chain macro feed start pin
+        set sram [latency [get_pins $pin]]
+        if {$sram < $target - $macro_clock_tolerance} {
+            set late 0
+            set buffer [driver $feed]
+            set delay [add_buffer $clock_buffer clkbuf_macro_delay_${index}_$round $start [input_net $buffer]]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $delay
+        }
+    }
+    if {$late} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+dict for {index chain} $chains {
+    lassign $chain macro feed start pin
+    puts [format "cts: %s clocked at %.1f ps, the flops' median %.1f ps" [$macro getName] [latency [get_pins $pin]] $target]
+}
 
 report_clock_skew -setup > $reports_dir/cts_skew.rpt
 report_clock_latency > $reports_dir/cts_latency.rpt

@@ -17,9 +17,17 @@ proc extract {spef} {
 }
 extract $build_dir/8_route.spef
 
+proc worst_slack {side} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 proc violations {} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup [worst_slack max]
+    set hold [worst_slack min]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     return [list $setup $hold $electrical]
 }

@@ -58,6 +58,16 @@ proc worst_setup_slack {inst} {
     return $worst
 }
 
+# OpenSTA's running worst slack can go stale after cells are replaced, so
+# the worst slack is taken from the paths themselves
+proc worst_slack {side} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 proc swap {inst tag} {
     regexp {^(\w+)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> base
     replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_$tag
@@ -65,8 +75,8 @@ proc swap {inst tag} {
 
 set counts [flavour_counts]
 set cells [tcl::mathop::+ {*}[dict values $counts]]
-set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set start_setup [worst_slack max]
+set start_hold [worst_slack min]
 set floor [expr {min(0.0, $start_setup)}]
 set summary $reports_dir/leakage_summary.rpt
 set channel [open $summary w]
@@ -76,7 +86,8 @@ puts $channel [format "before: LVT %d, RVT %d, SLVT %d of %d cells; setup %.1f p
 # Cells are swapped to RVT in batches, those with the most slack first:
 # SLVT cells until SLVT is within its limit, then LVT cells until RVT
 # reaches its floor. A swapped cell whose slack falls below the start's
-# worst, or below zero, goes back.
+# worst, or below zero, goes back, and so does the whole batch if the
+# design's worst slack does.
 foreach {from enough} [list \
         $slvt {[dict get $counts SL] <= $slvt_limit * $cells / 100.0} \
         [flavour_tag LVT] {[dict get $counts R] >= $rvt_floor * $cells / 100.0}] {
@@ -111,14 +122,22 @@ foreach {from enough} [list \
                 incr returned
             }
         }
+        if {[worst_slack max] < $floor} {
+            foreach inst $swapped {
+                if {[string match *_ASAP7_75t_$rvt [[$inst getMaster] getName]]} {
+                    swap $inst $from
+                    incr returned
+                }
+            }
+        }
         set counts [flavour_counts]
         puts [format "leakage: %d swapped, %d back; LVT %d, RVT %d, SLVT %d; setup %.1f ps" \
-            [llength $swapped] $returned [dict get $counts L] [dict get $counts R] [dict get $counts SL] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+            [llength $swapped] $returned [dict get $counts L] [dict get $counts R] [dict get $counts SL] [worst_slack max]]
     }
 }
 
-set end_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set end_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set end_setup [worst_slack max]
+set end_hold [worst_slack min]
 puts $channel [format "after:  LVT %d, RVT %d, SLVT %d of %d cells; setup %.1f ps, hold %.1f ps" \
     [dict get $counts L] [dict get $counts R] [dict get $counts SL] $cells $end_setup $end_hold]
 puts $channel [format "SLVT %.2f%% (at most %.1f%%), RVT %.2f%% (at least %.1f%%)" \

@@ -41,3 +41,15 @@ Global route found no overflow on any layer (M2 48% used, M3 37%, M4 29%,
 M5 to M7 under 12%, 1.24 m of wire). Its timing repair had not finished
 when the session ended, and detailed routing, the ECO, leakage recovery and
 the GDS were not run.
+
+A third trial of the tree stage alone, with the script of the commit after
+e84b604, hangs each SRAM's clock pins on a buffer of its own fed where the
+register tree reaches the flops' median arrival. The ten SRAMs are then
+clocked between 386 and 403 ps against a median of 395 ps, and hold before
+repair improves from -98.38 ps to -60.28 ps (setup -107.05 ps). That trial
+was not repaired or routed::
+
+   cts: g_lane\[0\].u_lane.u_chan.ram clocked at 398.9 ps, the flops' median 395.4 ps
+   after the tree
+   worst slack max -107.05
+   worst slack min -60.28
