@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began.
 Each reviewer worked concrete cases through one class of failure: ordinary
 operation, limits, errors and mode changes, and the budgets. Every finding is
 listed with its failing case, the fix now in the specification, and the
-testbench run or flow run that covers it.
+testbench run or flow run that covers it. Findings 8 to 10 come from a
+second review of the plan.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -51,3 +52,18 @@ testbench run or flow run that covers it.
      - medium
      - No change. The setting is a ceiling of twice the estimate, because synthesis settings alone move the count by half. The outline is set from the first full-size synthesis at 53% utilization.
      - The placed cell count in ``runs/`` and the utilization check of the floorplan script in CI.
+   * - 8
+     - Slot 2 is configured, loaded and has given LLRs. A channel packet for slot 2 ends with ``s_axis_tlast`` after 64 of its 128 payload beats, so pairs 0 and 1 of the channel store hold new words while the terms SRAM holds the old Gram entries. A group of slot 2 would use both.
+     - medium
+     - No change to the design. A malformed channel packet already leaves its slot unloaded, and only a whole packet loads it again. The interface now says that this holds for a slot loaded before, and that the slot keeps its configuration.
+     - Bench run ``case=malformed``, also with ``+stall=1 +seed=2``: the cut packet for loaded slot 2, three symbol packets of slot 2 dropped, a whole packet, and a group bit-exact under the kept configuration. The same run has an overlong packet for loaded slot 0.
+   * - 9
+     - The detector alone is reset in the middle of a packet, and the source goes on sending it. The ingress takes the next beat as a header. A channel packet cut two beats before its end, with type 1 in bits [63:62] of the first of them, can be taken as a configuration packet and changes the noise field and modulations of a slot.
+     - medium
+     - Fixed in the interface format, with no change to the RTL. Every payload beat carries 0 in bits [63:62], which the detector does not check, so the first beat of a continued fragment is a type 0 header and the fragment is dropped up to its ``s_axis_tlast`` with ``packet_error`` set. The sink must still be reset with the detector, because an AXI4-Stream interface has one ``ARESETn`` for both ends.
+     - Bench run ``case=reset``: the third reset cuts a channel packet of slot 6 after 64 of its 128 payload beats, and the source sends the other 64 after the reset, with random values in their ignored bits. They are dropped, ``packet_error`` is 1 at the end of the run, and the configuration, channel and groups of slot 6 that follow are bit-exact to the model. The first two resets cut symbol packets, with 4 of 64 LLR beats out at the first.
+   * - 10
+     - Slot 6 is loaded and gets symbol packets, but no configuration packet has arrived for it since reset.
+     - low
+     - No change. The interface gives the reset defaults, noise field 0 and QPSK for every user, and the specification gives the terms for a zero noise field (``R = 65535``, and ``gn`` clamped to 1 where it is not positive).
+     - Bench run ``case=noise_change``: one group of slot 6 on the reset defaults before its configuration, bit-exact to the model, with QPSK on every beat.

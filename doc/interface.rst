@@ -69,9 +69,10 @@ Other header bits are ignored. A slot carries symbol numbers 0 to 13, but
    =============  =====  ================================================================
 
 Modulation codes are 0 for QPSK, 1 for 16-QAM and 2 for 64-QAM; code 3 is
-malformed. Bits [63:32] of the configuration payload are ignored. The noise
-field gives the regularizer ``N x 2^8`` in the units of the squared channel
-values, so ``N = 1024`` is a noise variance of 1 for ``h = H x 2^9``.
+malformed. Bits [63:62] of the configuration payload must be 0, and bits
+[61:32] are ignored. The noise field gives the regularizer ``N x 2^8`` in
+the units of the squared channel values, so ``N = 1024`` is a noise variance
+of 1 for ``h = H x 2^9``.
 
 .. table:: Channel beat
 
@@ -82,7 +83,8 @@ values, so ``N = 1024`` is a noise variance of 1 for ``h = H x 2^9``.
    [23:12]   Q of user ``2p``
    [35:24]   I of user ``2p + 1``
    [47:36]   Q of user ``2p + 1``
-   [63:48]   ignored
+   [61:48]   ignored
+   [63:62]   0
    ========  ===================================
 
 .. table:: Symbol beat
@@ -94,6 +96,7 @@ values, so ``N = 1024`` is a noise variance of 1 for ``h = H x 2^9``.
    [23:12]   Q of antenna ``2i``
    [43:32]   I of antenna ``2i + 1``
    [55:44]   Q of antenna ``2i + 1``
+   [63:62]   0
    others    ignored
    ========  ===================================
 
@@ -174,8 +177,8 @@ order. The cases where requests meet on one slot or resource are these.
                                                started
    ``m_axis_tready`` low                       output waits; input continues until the symbol
                                                buffers fill
-   symbol packet for a slot never loaded       dropped whole, ``packet_error`` set
-   since reset
+   symbol packet for a slot that is not        dropped whole, ``packet_error`` set
+   loaded
    malformed packet                            dropped whole, ``packet_error`` set
    ==========================================  =====================================================
 
@@ -183,9 +186,10 @@ A packet is malformed when its type is 0, when ``s_axis_tlast`` comes before
 or after its last beat, or when a configuration packet carries modulation
 code 3. A packet that is too long is dropped up to and including the beat
 with ``s_axis_tlast``. A malformed channel packet leaves its slot unloaded,
-so the words already written are never used and later symbol packets of the
-slot are dropped until a whole channel packet arrives. A configuration packet
-that is malformed changes nothing.
+even when the slot was loaded before it, so the words already written are
+never used and later symbol packets of the slot are dropped until a whole
+channel packet arrives. The slot keeps its noise field and modulations. A
+configuration packet that is malformed changes nothing.
 
 After reset every slot is unloaded, with noise field 0 and every user on
 QPSK.
@@ -201,3 +205,18 @@ effect, clears ``packet_error`` and unloads every slot. ``s_axis_tready``
 and ``m_axis_tvalid`` are low while the reset is in effect and rise no
 earlier than the first cycle after it ends, in which a transfer may take
 place.
+
+The stream sink must be reset together with the detector, because an
+AXI4-Stream interface has one reset, ``ARESETn``, for both of its ends
+(AMBA AXI4-Stream Protocol Specification, section Clock and reset). The sink
+discards an LLR subcarrier-symbol whose beat with ``m_axis_tlast`` it has not
+received.
+
+A source that is reset with the detector starts again at a header beat. A
+source that is not reset may finish the packet that the reset cut. The
+detector takes the first beat after the reset as a header, and because
+every payload beat carries 0 in bits [63:62], its type is 0. The fragment is
+dropped as a malformed packet up to and including its beat with
+``s_axis_tlast``, ``packet_error`` is set, and the next header is parsed as
+usual. A continued fragment is never taken for a packet. The detector does
+not check bits [63:62] of payload beats.

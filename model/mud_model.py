@@ -412,11 +412,13 @@ class Detector:
                 self.output.append(("beat", int(user == USERS - 1), word))
 
 
-# events are ("beat", tlast, tdata) and ("reset",)
+# events are ("beat", tlast, tdata) and ("reset",); the output also holds
+# ("error", packet_error) at the end of every segment but the last
 def run(events, probe=None):
     detector = Detector(probe)
     for event in events:
         if event[0] == "reset":
+            detector.output.append(("error", detector.packet_error))
             detector.output.append(("reset",))
             detector.reset()
         elif event[0] == "beat":
@@ -517,6 +519,8 @@ def main():
     for event in output:
         if event[0] == "reset":
             print("reset")
+        elif event[0] == "error":
+            print(f"packet_error {event[1]}")
         else:
             print(f"{event[1]} {event[2]:016x}")
     print(f"packet_error {error}")
