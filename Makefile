@@ -25,7 +25,7 @@ build:
 # of content and never on a change of date alone.
 define stamp
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS) threads $(NUM_THREADS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS) threads $(NUM_THREADS)$(if $(STAMP_EXTRA), $(STAMP_EXTRA))"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -64,3 +64,16 @@ check-floorplan: $(BUILD)/5_place.odb
 
 include ci.mk
 include flow/backend.mk
+
+# Everything from the sources to the GDS and views, then the sign-off
+# command and the project's own checks. Every check runs even when an
+# earlier one fails, and any failure fails the target.
+.PHONY: signoff own-checks
+own-checks:
+	$(MAKE) -k check-floorplan check-clock check-vt scan-shift xcheck
+
+signoff: final views
+	status=0; \
+	signoff run signoff/mud.toml -j $(SIGNOFF_JOBS) --out build/signoff/mud || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

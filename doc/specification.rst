@@ -683,3 +683,24 @@ and cut into 20 vertical strips of equal count, to within one flop. Chain
 north through the western half of the strip and south through the eastern
 half, and leaves at ``scan_out[i]``. The last flop of a chain is never the
 first stage of the reset synchronizer.
+
+Clock tree
+----------
+
+The clock enters on the south edge near the southwest corner. The path from
+the pin to the root buffer nearest the die center is the trunk. It and every
+other clock net that clocks no register are routed on M6 and M7, and the
+trunk takes a non-default rule of three times the minimum width and twice
+the minimum spacing. Twice the minimum width is not a legal M6 or M7 width
+in the kit's deck (rule M6.W.3). The tree is built of SLVT ``BUFx12`` cells
+with a ``BUFx24`` root, at most 30 sinks to a leaf buffer within 60 um.
+
+The targets at SS are 80 ps of skew among the register clock pins and
+350 ps of insertion delay. The SRAMs are clocked 80 ps ahead of the flops'
+median arrival, within 10 ps. Their inputs need 50 ps of hold and miss it by
+up to 18 ps with ideal clocks, while they have at least 360 ps of setup
+slack, and their outputs gain the 80 ps. Without the advance, hold repair
+put several buffers on each of some 2,000 SRAM input pins. Each SRAM's clock
+pins take a buffer of their own, fed from the nearest net of the ungated
+tree that is early enough, with delay buffers at the feed to reach the
+target. The SRAM clock pins are therefore left out of the register skew.

@@ -1,5 +1,4 @@
 BACKEND_TCL := $(STAGE_TCL) flow/backend_settings.tcl
-SIM := $(BUILD)/sim
 VIEWS := $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_ss.lib
 
 .PHONY: cts grt route eco leakage final views check-clock check-vt scan-shift xcheck
@@ -21,10 +20,14 @@ $(BUILD)/7_grt.sha256: $(BUILD)/6_cts.odb $(BACKEND_TCL) flow/grt.tcl constraint
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha256
 	$(call run,openroad -no_init -exit flow/grt.tcl,7_grt)
 
+# Detailed routing runs alone and takes more threads. The count joins this
+# stage's stamp only, since a prerequisite would inherit a plain setting.
+ROUTE_THREADS ?= 14
+$(BUILD)/8_route.sha256: private STAMP_EXTRA = route threads $(ROUTE_THREADS)
 $(BUILD)/8_route.sha256: $(BUILD)/7_grt.odb $(BACKEND_TCL) flow/drt.tcl FORCE
 	$(stamp)
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
-	$(call run,openroad -no_init -exit flow/drt.tcl,8_route)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/drt.tcl,8_route)
 
 $(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl constraints/func.sdc FORCE
 	$(stamp)
@@ -53,21 +56,45 @@ $(BUILD)/final_ff.lib: $(BUILD)/views.sha256 $(BUILD)/final.spef
 	$(call run,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl,views_ff)
 
 # own checks
-check-clock: $(BUILD)/final.odb $(BUILD)/final.spef
-	openroad -no_init -exit scripts/check_clock.tcl 2>&1 | tee $(BUILD)/logs/check_clock.log
+# NETLIST, DB and SPEF point a check at an earlier stage, and CHECKS puts
+# its results in another folder. An empty SPEF takes wires from placement.
+CHECKS ?= $(BUILD)
+CHECK_DB := $(or $(DB),$(BUILD)/final.odb)
+CHECK_SPEF := $(if $(filter command line,$(origin SPEF)),$(SPEF),$(BUILD)/final.spef)
+CELL_MODELS := $(CHECKS)/sim/cells.v
 
-check-vt: $(BUILD)/final.odb
-	openroad -no_init -exit scripts/check_vt.tcl 2>&1 | tee $(BUILD)/logs/check_vt.log
+check-clock: $(CHECK_DB) $(CHECK_SPEF)
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/reports
+	BUILD_DIR=$(CHECKS) DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) REPORT=$(CHECKS)/reports/clock.rpt timeout 3600 openroad -no_init -exit scripts/check_clock.tcl 2>&1 | tee $(CHECKS)/logs/check_clock.log
 
-$(SIM)/cells.v: scripts/cell_models.tcl
+check-vt: $(CHECK_DB)
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/reports
+	BUILD_DIR=$(CHECKS) DB=$(CHECK_DB) REPORT=$(CHECKS)/reports/vt_mix.rpt timeout 3600 openroad -no_init -exit scripts/check_vt.tcl 2>&1 | tee $(CHECKS)/logs/check_vt.log
+
+$(CELL_MODELS): scripts/cell_models.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $@
 
-scan-shift: $(BUILD)/final.v $(SIM)/cells.v
-	NETLIST=$(BUILD)/final.v TABLE=$(SIM)/chains.txt openroad -no_init -exit scripts/scan_chains.tcl 2>&1 | tee $(BUILD)/logs/scan_chains.log
-	iverilog -g2012 -s scan_shift_tb -o $(SIM)/scan_shift.vvp scripts/scan_shift_tb.sv $(BUILD)/final.v $(SIM)/cells.v models/*.sv
-	vvp -n $(SIM)/scan_shift.vvp +table=$(SIM)/chains.txt 2>&1 | tee $(BUILD)/logs/scan_shift.log
+# with DB, the chains are traced in the database and its netlist is simulated
+ifdef DB
+SCAN_SOURCE := $(DB)
+SCAN_NETLIST := $(CHECKS)/sim/scan_netlist.v
+SCAN_INPUT := DB=$(DB) WRITE_NETLIST=$(SCAN_NETLIST)
+else
+SCAN_SOURCE := $(or $(NETLIST),$(BUILD)/final.v)
+SCAN_NETLIST := $(SCAN_SOURCE)
+SCAN_INPUT := NETLIST=$(SCAN_NETLIST)
+endif
 
-xcheck: $(BUILD)/1_synth.v $(SIM)/cells.v
-	iverilog -g2012 -s xcheck_tb -o $(SIM)/xcheck.vvp scripts/xcheck_tb.sv $(BUILD)/1_synth.v $(SIM)/cells.v models/*.sv
-	vvp -n $(SIM)/xcheck.vvp 2>&1 | tee $(BUILD)/logs/xcheck.log
+scan-shift: $(SCAN_SOURCE) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/sim
+	$(SCAN_INPUT) TABLE=$(CHECKS)/sim/chains.txt timeout 1800 openroad -no_init -exit scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/logs/scan_chains.log
+	iverilog -g2012 -s scan_shift_tb -o $(CHECKS)/sim/scan_shift.vvp scripts/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) models/*.sv
+	timeout 3600 vvp -n $(CHECKS)/sim/scan_shift.vvp +table=$(CHECKS)/sim/chains.txt 2>&1 | tee $(CHECKS)/logs/scan_shift.log
+
+XCHECK_NETLIST := $(or $(NETLIST),$(BUILD)/1_synth.v)
+
+xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/sim
+	iverilog -g2012 -s xcheck_tb -o $(CHECKS)/sim/xcheck.vvp scripts/xcheck_tb.sv $(XCHECK_NETLIST) $(CELL_MODELS) models/*.sv
+	timeout 1800 vvp -n $(CHECKS)/sim/xcheck.vvp 2>&1 | tee $(CHECKS)/logs/xcheck.log

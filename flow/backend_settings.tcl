@@ -11,8 +11,14 @@ file mkdir $reports_dir
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx24_ASAP7_75t_SL
-set macro_clock_delays 4
+set macro_clock_delays 6
 set macro_clock_tolerance 10
+set macro_clock_chain 60
+
+# The SRAMs need 50 ps of hold and miss it by up to 18 ps with ideal clocks,
+# while their inputs have at least 360 ps of setup slack, so they are
+# clocked 80 ps ahead of the flops' median.
+set macro_clock_advance 80
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set clock_wire_layer M5
@@ -22,10 +28,19 @@ set trunk_spacing 0.064
 set skew_limit 80
 set insertion_limit 350
 
-# timing repair, in the constraints' ps
+# timing repair, in the constraints' ps. After the tree, setup is repaired
+# on placement parasitics with the margin that global routing took off the
+# worst paths in its trial (up to 85 ps, of which detailed routing gives
+# some back), since repair on the routed estimate is too slow at this size.
+set cts_setup_margin 50
 set setup_margin 20
 set hold_margin 10
-set hold_buffer BUFx2_ASAP7_75t_$primary
+set reset_branch_buffer BUFx4_ASAP7_75t_SL
+
+# Hold repair may use the kit's delay cells, which the flavour filter
+# otherwise bars with the other weak cells. One takes the place of two or
+# three buffers on the scan and SRAM paths.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set layer_adjustment 0.25

@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
 # The tree builder would give the SRAMs a tree of their own and clock them
-# well before the flops, so their clock pins leave the net here and are hung
+# some 150 ps before the flops, so their clock pins leave the net here and are hung
 # on the register tree once it is built.
 set macro_clocks [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -76,21 +76,14 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# nets of the ungated network, reached from the clock pin through
-# repeaters, that clock a gate
-proc gate_nets {net} {
-    set found {}
-    set gates 0
+# nets of the ungated network, reached from the clock pin through repeaters
+proc network_nets {net} {
+    set found [list $net]
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            incr gates
-        } elseif {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
-            lappend found {*}[gate_nets [output_net $inst]]
+        if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+            lappend found {*}[network_nets [output_net $inst]]
         }
-    }
-    if {$gates} {
-        lappend found $net
     }
     return $found
 }
@@ -102,53 +95,13 @@ proc latency {pin} {
 
 proc add_buffer {master name location input} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [string map {clkbuf clknet} $name]]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     return $net
-}
-
-# Each SRAM takes its clock from the nearest net that clocks a gate, where
-# the clock is still about a gate and a subtree ahead of the flops, through
-# a buffer there and one at its pins. Delay buffers are added beside the
-# first until its latency comes within the tolerance of the flops' median.
-# Hung on a leaf net of the flops, its 25 fF pins and the wire to them
-# would slow that net and its flops.
-set feeds [gate_nets $clock_net]
-if {![llength $feeds]} {
-    error "cts: no net of the clock tree clocks a gate"
-}
-set index 0
-set chains [dict create]
-dict for {macro pins} $macro_clocks {
-    set pin_x 0
-    set pin_y 0
-    foreach iterm $pins {
-        set box [$iterm getBBox]
-        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
-        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
-    }
-    set nearest ""
-    foreach net $feeds {
-        lassign [[driver $net] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-    }
-    set start [[driver $nearest] getLocation]
-    set feed [add_buffer $clock_buffer clkbuf_macro_feed_$index $start $nearest]
-    set last [add_buffer $macro_clock_buffer clkbuf_macro_$index [list $pin_x $pin_y] $feed]
-    foreach iterm $pins {
-        $iterm connect $last
-    }
-    dict set chains $index [list $macro $feed $start [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
-    puts [format "cts: %s clocked from %s, %.1f um from its pins" [$macro getName] [$nearest getName] [um $nearest_distance]]
-    incr index
 }
 
 # The trunk is the path from the clock pin at the southwest corner to the
@@ -203,7 +156,10 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# delay to match the flops
+# The SRAMs are clocked ahead of the flops by the advance. Their inputs
+# have over 300 ps of setup slack and need 50 ps of hold, and their outputs
+# gain setup, so the advance takes the place of some 6,000 hold buffers on
+# their data pins.
 sta::worst_slack_cmd max
 set flop_latencies {}
 foreach pin [all_registers -clock_pins] {
@@ -213,7 +169,68 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set flop_latencies [lsort -real $flop_latencies]
-set target [lindex $flop_latencies [expr {[llength $flop_latencies] / 2}]]
+set median [lindex $flop_latencies [expr {[llength $flop_latencies] / 2}]]
+set target [expr {$median - $macro_clock_advance}]
+
+# Each SRAM takes its clock through a buffer at the feed and one at its
+# pins, from the nearest net of the ungated network that is early enough
+# for the pair. Delay buffers beside the first then bring it within the
+# tolerance of the target.
+set feeds {}
+foreach net [network_nets $clock_net] {
+    set pins [loads $net]
+    if {![llength $pins]} {
+        continue
+    }
+    set first [lindex $pins 0]
+    set value [latency [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]]
+    if {$value + $macro_clock_chain < $target} {
+        lappend feeds $net
+    }
+}
+if {![llength $feeds]} {
+    error "cts: no net of the clock tree is early enough to clock the SRAMs"
+}
+set index 0
+set chains [dict create]
+dict for {macro pins} $macro_clocks {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
+    set nearest ""
+    foreach net $feeds {
+        set source [driver $net]
+        if {$source eq "NULL"} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        } else {
+            lassign [$source getLocation] x y
+        }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+            set start [list $x $y]
+        }
+    }
+    set feed [add_buffer $clock_buffer clkbuf_macro_feed_$index $start $nearest]
+    set last [add_buffer $macro_clock_buffer clkbuf_macro_$index [list $pin_x $pin_y] $feed]
+    foreach iterm $pins {
+        $iterm connect $last
+    }
+    dict set chains $index [list $macro $feed $start [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
+    puts [format "cts: %s clocked from %s, %.1f um from its pins" [$macro getName] [$nearest getName] [um $nearest_distance]]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 for {set round 0} {$round < $macro_clock_delays} {incr round} {
     set late 1
     dict for {index chain} $chains {
@@ -236,21 +253,30 @@ for {set round 0} {$round < $macro_clock_delays} {incr round} {
 }
 dict for {index chain} $chains {
     lassign $chain macro feed start pin
-    puts [format "cts: %s clocked at %.1f ps, the flops' median %.1f ps" [$macro getName] [latency [get_pins $pin]] $target]
+    puts [format "cts: %s clocked at %.1f ps, target %.1f ps, the flops' median %.1f ps" [$macro getName] [latency [get_pins $pin]] $target $median]
 }
 
-report_clock_skew -setup > $reports_dir/cts_skew.rpt
-report_clock_latency > $reports_dir/cts_latency.rpt
+tee -quiet -file $reports_dir/cts_skew.rpt {report_clock_skew -setup}
 set summary $reports_dir/cts_summary.rpt
 tee -file $summary {puts "after the tree"}
+set count [llength $flop_latencies]
+set channel [open $summary a]
+puts $channel [format "flop clock latency: %d pins, earliest %.1f ps, 5%% %.1f, median %.1f, 95%% %.1f, latest %.1f" $count \
+    [lindex $flop_latencies 0] [lindex $flop_latencies [expr {$count / 20}]] $median \
+    [lindex $flop_latencies [expr {$count * 19 / 20}]] [lindex $flop_latencies end]]
+close $channel
 tee -file $summary -append {report_worst_slack -max}
 tee -file $summary -append {report_tns -max}
 tee -file $summary -append {report_worst_slack -min}
 tee -file $summary -append {report_tns -min}
 
+write_db $build_dir/6_cts_tree.odb
+
 # timing repair at both corners, setup first
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

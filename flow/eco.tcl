@@ -8,8 +8,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_upper_layers
 
 # extracted parasitics, one set for both corners since the kit has one
+define_process_corner -ext_model_index 0 X
 proc extract {spef} {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
     read_spef -corner ss $spef
@@ -47,6 +47,42 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     }
 
     global_route -start_incremental
+
+    # The synchronizer's first stage stands at the rst_n pin, but the
+    # inverter ahead of it also feeds the test-mode reset select, which
+    # pulled it away. The inverter joins the flop, and a buffer left in its
+    # place drives the select.
+    set moved {}
+    set first [sta::find_instance u_reset_sync.reset_meta\$_DFF_P_]
+    if {$first eq "NULL"} {
+        error "eco: the synchronizer's first stage is not in the netlist"
+    }
+    set first [$block findInst [get_full_name $first]]
+    set data [[$first findITerm D] getNet]
+    set inverter NULL
+    foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inverter [$iterm getInst]
+        }
+    }
+    if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
+        error "eco: no inverter drives the synchronizer's first stage"
+    }
+    set others {}
+    foreach iterm [$data getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $first} {
+            lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lassign [$inverter getLocation] x y
+    if {[llength $others]} {
+        insert_buffer -buffer_cell $reset_branch_buffer -net [get_nets [$data getName]] -load_pins $others \
+            -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+            -buffer_name eco_reset_select -net_name eco_reset_select
+    }
+    $inverter setLocation {*}[$first getLocation]
+    lappend moved $inverter
+
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
@@ -63,6 +99,14 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
             }
         } else {
             lappend changed $inst
+        }
+    }
+    foreach inst $moved {
+        if {$inst ni $changed} {
+            lappend changed $inst
+            if {$inst in $unchanged} {
+                $inst setPlacementStatus PLACED
+            }
         }
     }
     detailed_placement

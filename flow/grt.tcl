@@ -20,15 +20,21 @@ tee -file $reports_dir/grt_summary.rpt -append {report_tns -max}
 tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -min}
 tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
 
-# repair on the routed estimate, rerouting only what changed
-global_route -start_incremental
+# Setup was repaired with a margin after the tree, and repair on the
+# routed estimate reroutes every net it touches, which had not ended after
+# an hour, so setup is only reported here and the last misses go to the
+# ECO on extracted parasitics. Hold is repaired on the placement estimate,
+# which for the short hold paths at FF differs little, and the repaired
+# design is then routed again from scratch, in a few minutes.
+estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_repair.rpt
 check_placement
 global_connect
+global_route -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/grt_setup.rpt

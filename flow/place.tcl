@@ -45,6 +45,15 @@ proc flops_fed_by {net} {
 }
 set first_stages [flops_fed_by [[$block findBTerm rst_n] getNet]]
 
+# The bound on rst_n to the first stage is one period, of which the input
+# budget and the clock's mean latency leave about 70 ps, so the first stage
+# is moved to the pin before legalization.
+set pin [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+foreach inst $first_stages {
+    $inst setLocation [$pin xMin] [$core yMin]
+}
+
 set count [llength $flops]
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

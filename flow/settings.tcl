@@ -23,6 +23,7 @@ set strap_spacing 0.5
 set strap_pitch_vertical 2.6
 set strap_pitch_horizontal 5.2
 set stack_columns 2
+set stack_cut_pitch 0.114
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 

@@ -26,14 +26,24 @@ set scene [sta::cmd_scene]
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> base tag] || [regexp {^(TAPCELL|FILLER|DECAP)} $base]} {
+    if {$master in $macro_masters} {
+        continue
+    }
+    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> base tag]} {
+        error "[$inst getName] has the master $master, which is neither a macro nor a kit cell"
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} {
         continue
     }
     if {![dict exists $counts $tag]} {
         error "[$inst getName] has the unknown flavour $tag ($master)"
     }
+    set instance [sta::find_instance [$inst getName]]
+    if {[$instance liberty_cell] eq "NULL"} {
+        error "[$inst getName] ($master) has no cell in the TT libraries"
+    }
     dict incr counts $tag
-    set power [sta::instance_power [sta::find_instance [$inst getName]] $scene]
+    set power [sta::instance_power $instance $scene]
     dict set leakage $tag [expr {[dict get $leakage $tag] + [lindex $power 2]}]
     incr cells
 }

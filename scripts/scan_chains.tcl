@@ -1,4 +1,5 @@
 # usage: NETLIST=... TABLE=... openroad -no_init -exit scripts/scan_chains.tcl
+#    or: DB=... WRITE_NETLIST=... TABLE=... openroad -no_init -exit scripts/scan_chains.tcl
 #
 # Traces every chain of a netlist from scan_in[i] to scan_out[i] and writes
 # one line a chain: its number, its flops and the parity of its inversions.
@@ -6,15 +7,30 @@
 
 source flow/settings.tcl
 suppress_message ORD 2011
-set netlist $::env(NETLIST)
 set table $::env(TABLE)
+file delete $table
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
+# An earlier database stands in for the final netlist. Its netlist is
+# written without taps and fill for the simulation.
+if {[info exists ::env(DB)]} {
+    read_db $::env(DB)
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $::env(WRITE_NETLIST)
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $design
 }
-read_verilog $netlist
-link_design $design
 set block [ord::get_db_block]
 
 proc output_net {inst} {
@@ -59,7 +75,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-set channel [open $table w]
+set lines {}
 set on_chains 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -92,13 +108,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr inversions
         set net [[$object findITerm QN] getNet]
     }
-    puts $channel "$chain $length [expr {$inversions % 2}]"
+    lappend lines "$chain $length [expr {$inversions % 2}]"
     puts "chain $chain: $length flops, inversion parity [expr {$inversions % 2}]"
     incr on_chains $length
 }
-close $channel
 
 if {$on_chains != $flops} {
     error "$on_chains of $flops scan flops are on a chain"
 }
+set lengths [lmap line $lines {lindex $line 1}]
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    error "the chains are not balanced: [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+}
+set channel [open $table w]
+puts $channel [join $lines \n]
+close $channel
 puts "$flops scan flops on $scan_chains chains"

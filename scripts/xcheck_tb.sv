@@ -32,6 +32,7 @@ module xcheck_tb;
 
   logic [71:0] stimulus [DEPTH];
   string case_path;
+  int file;
   int beats;
   int sent = 0;
   int stalled;
@@ -59,6 +60,10 @@ module xcheck_tb;
       $display("FAIL %0d of %0d cycles had an unknown control output", unknown, checked);
       $fatal(1);
     end
+    if (sent == 0) begin
+      $display("FAIL no beat of %s was sent", case_path);
+      $fatal(1);
+    end
     $display("PASS no unknown control output in %0d cycles after reset, %0d beats sent", checked, sent);
     $finish;
   endtask
@@ -77,6 +82,12 @@ module xcheck_tb;
     if (!$value$plusargs("beats=%d", beats)) begin
       beats = 300;
     end
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      $display("FAIL cannot read %s", case_path);
+      $fatal(1);
+    end
+    $fclose(file);
     for (int i = 0; i < DEPTH; i++) begin
       stimulus[i] = {4'hf, 68'd0};
     end

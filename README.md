@@ -91,6 +91,9 @@ platform is taken from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/mud/` |
+| `make cts grt route eco leakage final views` | the back-end stages in order, each from the one before: clock tree, global route with hold repair, detailed route, ECO on extracted parasitics, leakage recovery, fill with the final database, DEF and GDS, and the abstract and timing views |
+| `make signoff` | everything to GDS and views, then `signoff run signoff/mud.toml` and the project's own checks |
+| `make own-checks` | `check-floorplan`, `check-clock` (skew, insertion delay, SRAM clock advance), `check-vt` (Vt mix and leakage at TT), `scan-shift` (every chain of the final netlist) and `xcheck` (four-state simulation of the synthesized netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -f ci.mk model-check check-cases` | model self-test, widths against floating-point descent, vectors up to date |
 | `make -f ci.mk ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
