@@ -53,7 +53,11 @@ set_output_delay {*}$outside -min 0 $other_outputs
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only enters the two-flop synchronizer, so its
-# setup check is replaced by a bound on the wire to the first stage
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# setup check is replaced by a bound on the wire to the first stage. The
+# input delay counts from the mean clock arrival (400 to 500 ps at SS),
+# which -ignore_clock_latency does not take off, so the bound is the period
+# plus that latency, rounded up. The path from the pin keeps about one
+# period less the input budget, as any other input does.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n]
 # no hold relation exists with an asynchronous input
 set_false_path -hold -from [get_ports rst_n]

@@ -35,7 +35,6 @@ set insertion_limit 350
 set cts_setup_margin 50
 set setup_margin 20
 set hold_margin 10
-set reset_branch_buffer BUFx4_ASAP7_75t_SL
 
 # Hold repair may use the kit's delay cells, which the flavour filter
 # otherwise bars with the other weak cells. One takes the place of two or

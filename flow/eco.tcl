@@ -5,7 +5,7 @@ estimate_wires
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_dont_use $dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_upper_layers
+set block [ord::get_db_block]
 
 # extracted parasitics, one set for both corners since the kit has one
 define_process_corner -ext_model_index 0 X
@@ -37,119 +37,110 @@ set channel [open $summary w]
 puts $channel [format "before: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
 close $channel
 
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
-    set block [ord::get_db_block]
-
-    # cells as they stand, to find what the repair touched
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
-    global_route -start_incremental
-
-    # The synchronizer's first stage stands at the rst_n pin, but the
-    # inverter ahead of it also feeds the test-mode reset select, which
-    # pulled it away. The inverter joins the flop, and a buffer left in its
-    # place drives the select.
-    set moved {}
-    set first [sta::find_instance u_reset_sync.reset_meta\$_DFF_P_]
-    if {$first eq "NULL"} {
-        error "eco: the synchronizer's first stage is not in the netlist"
-    }
-    set first [$block findInst [get_full_name $first]]
-    set data [[$first findITerm D] getNet]
-    set inverter NULL
-    foreach iterm [$data getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set inverter [$iterm getInst]
-        }
-    }
-    if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
-        error "eco: no inverter drives the synchronizer's first stage"
-    }
-    set others {}
-    foreach iterm [$data getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $first} {
-            lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    lassign [$inverter getLocation] x y
-    if {[llength $others]} {
-        insert_buffer -buffer_cell $reset_branch_buffer -net [get_nets [$data getName]] -load_pins $others \
-            -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-            -buffer_name eco_reset_select -net_name eco_reset_select
-    }
-    $inverter setLocation {*}[$first getLocation]
-    lappend moved $inverter
-
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-
-    # only new and resized cells move in legalization
-    set changed {}
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                lappend unchanged $inst
-                $inst setPlacementStatus LOCKED
-            }
-        } else {
-            lappend changed $inst
-        }
-    }
-    foreach inst $moved {
-        if {$inst ni $changed} {
-            lappend changed $inst
-            if {$inst in $unchanged} {
-                $inst setPlacementStatus PLACED
-            }
-        }
-    }
-    detailed_placement
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
-    }
-    global_connect
-
-    # the nets on changed cells lose their wires and are routed again
-    set touched [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched $net 1
-            }
-        }
-    }
-    foreach net [dict keys $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-    puts "eco: [llength $changed] cells changed, [dict size $touched] nets routed again"
-
-    detailed_route -droute_end_iter $detail_route_iterations -output_drc $reports_dir/eco_violations.rpt -verbose 1
-    set markers [detailed_route_num_drvs]
-    if {$markers > 0} {
-        write_db $build_dir/9_eco_violations.odb
-        error "the ECO route left $markers violations, listed in $reports_dir/eco_violations.rpt"
-    }
-
-    extract $build_dir/9_eco.spef
-    lassign [violations] setup hold electrical
-    set channel [open $summary a]
-    puts $channel "[llength $changed] cells changed, [dict size $touched] nets routed again"
-    puts $channel [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
-    close $channel
-} else {
-    file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
+# The ECO changes no wire. A first version rerouted the nets of new and
+# resized cells, and its detailed route took up every net again, with two
+# million violations in its first pass, and repair_timing limited to Vt
+# swaps crashed. So cells on the failing setup paths are swapped to SLVT,
+# and the last cell ahead of a short hold endpoint to a slower flavour,
+# both of which keep each cell's footprint and pins.
+proc flavour_of {inst} {
+    regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base tag
+    return [list $base $tag]
 }
 
+proc setup_slack_of {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack ne "INF" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# up to five rounds of 500 endpoints, keeping 30 ps of setup slack
+set hold_swap_rounds 5
+set hold_swap_paths 500
+set hold_swap_setup_floor 30
+set slower [dict create SL R R L]
+set setup_swaps 0
+for {set round 0} {$round < $hold_swap_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $hold_swap_paths -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set count 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] in $macro_masters} {
+                continue
+            }
+            lassign [flavour_of $inst] base tag
+            if {$tag ne "SL" && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+                replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_SL
+                incr count
+            }
+        }
+    }
+    incr setup_swaps $count
+    puts "eco: setup round $round, [llength $paths] failing endpoints, $count cells swapped to SLVT"
+    if {!$count} {
+        break
+    }
+}
+
+set swapped 0
+for {set round 0} {$round < $hold_swap_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count $hold_swap_paths -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set count 0
+    foreach path $paths {
+        set points [get_property $path points]
+        if {[llength $points] < 2} {
+            continue
+        }
+        set pin [get_property [lindex $points end-1] pin]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] in $macro_masters} {
+            continue
+        }
+        lassign [flavour_of $inst] base tag
+        if {![dict exists $slower $tag] || [setup_slack_of $inst] < $hold_swap_setup_floor} {
+            continue
+        }
+        replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_[dict get $slower $tag]
+        if {[setup_slack_of $inst] < $hold_swap_setup_floor} {
+            replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_$tag
+            continue
+        }
+        incr count
+    }
+    incr swapped $count
+    puts "eco: hold round $round, [llength $paths] short endpoints, $count cells swapped"
+    if {!$count} {
+        break
+    }
+}
+
+lassign [violations] setup hold electrical
+set channel [open $summary a]
+puts $channel "$setup_swaps cells swapped to SLVT for setup, $swapped to a slower flavour for hold"
+puts $channel [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
+close $channel
+
+# the swaps change no wire, so the parasitics stand
+file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/eco_setup.rpt
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_electrical.rpt
 write_db $build_dir/9_eco.odb

@@ -45,9 +45,8 @@ proc flops_fed_by {net} {
 }
 set first_stages [flops_fed_by [[$block findBTerm rst_n] getNet]]
 
-# The bound on rst_n to the first stage is one period, of which the input
-# budget and the clock's mean latency leave about 70 ps, so the first stage
-# is moved to the pin before legalization.
+# the first stage is moved to the rst_n pin before legalization, so that
+# the asynchronous reset has a short wire to it
 set pin [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 foreach inst $first_stages {

@@ -67,7 +67,7 @@ close $channel
 
 # the flow records the mix on both sides of leakage recovery without a verdict
 if {[info exists ::env(VT_RECORD_ONLY)] && $::env(VT_RECORD_ONLY)} {
-    return
+    exit
 }
 
 set slvt [expr {100.0 * [dict get $counts SL] / $cells}]

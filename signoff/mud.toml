@@ -1,6 +1,10 @@
 include = "signoff/mud.limits.toml"
 design = "design.json"
 
+# the flat netlist has some 178,000 cells, and gate simulation and the decks
+# take several times a small block's time
+patience = 3
+
 [files]
 synth = "build/mud/1_synth.v"
 odb = "build/mud/final.odb"

@@ -23,14 +23,14 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
 | line and branch coverage | 90% | 99.6% and 98.4% | 979f5fb, r01 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | f43a99a, `signoff --only mutants` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS -0.85 ps placed, ideal clocks; -10.9 ps after the clock tree trial | f752268, r03; e84b604, r05 |
-| hold at FF | no violation | -81 ps after the clock tree trial's repair, at SRAM data pins | e84b604, r05 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +1.4 ps after the ECO, flow's extraction (-36.5 ps after detailed routing) | this commit, r10 |
+| hold at FF | no violation | -3.5 ps after the ECO, four endpoints, flow's extraction | this commit, r10 |
 | cells | about 50,000 planned, sign-off setting 100,000 | 156,248 synthesized, 158,027 placed | f752268, r02 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
 | scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
-| skew and insertion delay | 80 ps and 350 ps | 254 ps and 475 ps, clock tree trial | e84b604, r05 |
-| routing congestion | no overflow | 0 overflow at global route | e84b604, r06 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | not measured (no routed database) | |
+| skew and insertion delay | 80 ps and 350 ps | flops 82 ps, insertion 426 ps, placement parasitics after the tree | this commit, r10 |
+| routing congestion | no overflow | 0 overflow at global route, detailed route clean | this commit, r10 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 25.56%, RVT 61.30% after the ECO | this commit, r10 |
 | static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -38,19 +38,18 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 ## Status
 
 The design is not signed off. The RTL, the model and the testbench are
-complete at full size, and `signoff run --only lock,design,bench,coverage,mutants`
-passes, as does gate simulation of the synthesized netlist. The flow runs
-from synthesis through placement, where setup is met within 1 ps with ideal
-clocks, and `signoff run --early` on the placed database passes lock, taps,
-constraints and exceptions. The back-end scripts (clock tree, global and
-detailed route, ECO, leakage recovery, GDS and views) exist, but only the
-clock tree and global route have been run, as trials: the tree misses skew
-and insertion delay and leaves hold misses at the SRAM data pins
-(`runs/r04-clock-tree-trial.rst`). No routed database, GDS, whole sign-off
-run or leakage recovery exists yet, so the Vt mix and IR drop are not
-measured. The four-state check of the synthesized netlist (`make xcheck`)
-fails, with two control outputs unknown after reset. Every open item stands
-in `signoff/pending` with its figure and cause.
+complete at full size, and the bench, coverage and mutant checks pass. The
+whole flow has run once to a routed database (run r10): the clock tree
+clocks the flops within 82 ps and the SRAMs 80 ps ahead of them, global
+routing has no overflow, detailed routing ends with no violation, and an
+ECO that changes no wire takes setup from -36.5 ps to +1.4 ps on the
+flow's own extraction, with hold at -3.5 ps on four endpoints. The ECO
+that rerouted the nets of repaired cells did not converge and was
+replaced (`runs/r10-first-full-pass.rst`). The insertion delay of 426 ps
+misses its 350 ps target. The four-state check of the synthesized netlist
+(`make xcheck`) fails, because a configuration packet for a slot without a
+channel starts a terms job on SRAM words never written. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 The synthesized design is three times the planned 50,000 cells. Its 149,567
 logic cells stand just below the sign-off size bar of 150,000, and the
