@@ -62,3 +62,38 @@ through its first pass, so it was stopped. A second ECO with
 pass. The ECO now changes no wire: it swaps cells on the failing setup
 paths to SLVT and the last cell ahead of a short hold endpoint to a slower
 flavour.
+
+The ECO that was kept, from ``build/mud/reports/eco_summary.rpt``::
+
+   before: setup -36.5 ps, hold -1.5 ps, 57 slew and capacitance violations
+   356 cells swapped to SLVT for setup, 1 to a slower flavour for hold
+   after: setup 1.4 ps, hold -3.5 ps, 49 slew and capacitance violations
+
+The SLVT swaps shortened some hold paths. Four endpoints are left, the
+worst a flop-to-flop path through one inverter in the demapper's tag
+pipeline (-3.52 ps), whose last cell is already LVT. The slew and
+capacitance misses need buffers, which this ECO cannot add.
+
+Leakage recovery found the mix already within its limits and swapped
+nothing. Its report at TT, with the same figures before and after::
+
+   LVT         22497   13.15%         53.977
+   RVT        104874   61.30%          7.790
+   SLVT        43726   25.56%        593.020
+   cells      171097                 654.786
+   leakage at TT, macros and taps included: 1943.334 uW
+
+SLVT cells give 91% of the standard cells' leakage, and 32,054 of them had
+more than 40 ps of slack. Recovery stops at the SLVT limit, so it left
+that leakage in place.
+
+Fill, the final database, the DEF and the GDS took 10 minutes (from the
+ECO to ``final.gds``, leakage recovery included). The picture
+``runs/layout.png`` is drawn from ``build/mud/final.def``.
+
+Stage times of this run: floorplan to placement 21 minutes, clock tree 50,
+global route 13, detailed route 71 (59 of them routing), the ECO 6, and
+leakage recovery with the final database 10. Synthesis of the same RTL
+took 6 minutes earlier in the session. Not run: ``make signoff`` as one
+command from a clean checkout, so its time is the sum of these stages and
+the sign-off run.

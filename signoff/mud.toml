@@ -45,3 +45,11 @@ reason = "scan flops, chains and clock-gate test enables are added by the flow a
 workload = "case=workload,max_cycles_per_re=261"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# the reset synchronizer's first stage; test mode bypasses it with the raw rst_n
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.reset_meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters a two-flop synchronizer, whose output resets the logic synchronously"

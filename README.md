@@ -10,7 +10,7 @@ channel estimates, samples and configuration in, and LLRs out.
 
 ![placed layout](runs/layout.png)
 
-The picture is the placed database of run r03 (macros in green, cells and M1 and M2 in purple).
+The picture is the final database of run r10, drawn by `scripts/layout_png.py` from `build/mud/final.def`: the ten SRAMs, with M1 to M5 over the cells.
 
 ## Targets and results
 
