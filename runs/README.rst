@@ -19,7 +19,7 @@ reached. Records of the runs that decided something are beside this file.
    r07   0019908   clock tree        -11.96       -18         -44   \-        \-   28,518       ``r07-sram-clock-advance``
    r08   0019908   placed GDS, DRC   \-           \-          \-    \-        12,750  \-           ``r08-grid-vias``
    r09   0019908   global route      -64.19       -8,022      -50   0         \-   28,518       ``r09-global-route-trial``
-   r10   0019908+  ECO, no rerouting +1.4         \-          -3.5  0         0         28,745       ``r10-first-full-pass``
+   r10   75118d8   sign-off run      +1.4         \-          -3.5  0         0         28,745       ``r10-first-full-pass``
    ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -28,9 +28,10 @@ first placement (setup margin 20 ps, no delay cells in hold repair), r08
 on the same placement streamed to GDS, and r09 on r07's tree. The DRC count
 of r08 is the two grid rules alone, in 107 of 532 windows.
 
-Run r10 ran the scripts of 0019908 to the detailed route and the ECO of
-the commit after it, with timing on the flow's own extraction; its DRC
-column is the router's count.
+Run r10 ran the scripts of 0019908 to the detailed route and those of
+75118d8 from the ECO on, and was judged by a whole sign-off run. Its
+timing is sign-off's (setup at SS and hold at FF in func) and its DRC
+column the router's count; the deck's findings are in its record.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

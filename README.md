@@ -23,16 +23,18 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
 | line and branch coverage | 90% | 99.6% and 98.4% | 979f5fb, r01 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | f43a99a, `signoff --only mutants` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | WNS +1.4 ps after the ECO, flow's extraction (-36.5 ps after detailed routing) | this commit, r10 |
-| hold at FF | no violation | -3.5 ps after the ECO, four endpoints, flow's extraction | this commit, r10 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 1.4 ps at SS in func, sign-off's extraction | 75118d8, r10 |
+| hold at FF | no violation | -3.5 ps, 4 of 35,277 endpoints, 5.7 ps in all | 75118d8, r10 |
 | cells | about 50,000 planned, sign-off setting 100,000 | 156,248 synthesized, 158,027 placed | f752268, r02 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
 | scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
-| skew and insertion delay | 80 ps and 350 ps | flops 82 ps, insertion 426 ps, placement parasitics after the tree | this commit, r10 |
-| routing congestion | no overflow | 0 overflow at global route, detailed route clean | this commit, r10 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 25.56%, RVT 61.30% after the ECO | this commit, r10 |
+| skew and insertion delay | 80 ps and 350 ps | registers 87.8 ps, insertion 405.6 ps; SRAMs 80 ps ahead, one of ten 11 ps off (`make check-clock`) | 75118d8, r10 |
+| routing congestion | no overflow | 0 overflow at global route, detailed route ends with no violation | 0019908, r10 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 25.56%, RVT 61.30% (`make check-vt`) | 75118d8, r10 |
+| leakage at TT | reported | 654.8 uW in standard cells, 1,943 uW with SRAMs and taps (`make check-vt`) | 75118d8, r10 |
+| scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
 | static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | DRC: six rules broken in 107 of 532 windows, 17 M2 shapes missing from the GDS; LVS: every pin on its net; no antenna rules in the kit | 75118d8, r10 |
 
 
 ## Status
