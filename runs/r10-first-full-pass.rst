@@ -97,3 +97,40 @@ leakage recovery with the final database 10. Synthesis of the same RTL
 took 6 minutes earlier in the session. Not run: ``make signoff`` as one
 command from a clean checkout, so its time is the sum of these stages and
 the sign-off run.
+
+Sign-off
+--------
+
+``signoff run signoff/mud.toml -j 12 --record`` judged the final database
+and GDS. The pending list was read at the start of the run and still held
+rows for checks that had not run before, so checks that passed were
+marked as failing their stale rows. Those rows are removed now.
+
+.. table:: Sign-off results
+
+   ===========  ====================================================================
+   check        result
+   ===========  ====================================================================
+   passing      lock, design, bench, coverage, size, mutants, structure, antenna
+                (no rules in the kit), equiv, gatesim (final netlist), grid,
+                placement, macros, power, ir, corners, parasitics, sdc,
+                constrained, exceptions
+   crossings    rst_n to the synchronizer had no ``[[crossing]]`` entry; listed now
+   slack        hold at FF -3.5 ps, 4 of 35,277 endpoints, in func and shift;
+                setup at SS in func +1.4 ps
+   electrical   49 pins over 320 ps of slew at SS, 1 at TT and FF
+   clocks       clock slew at TT over 60 ps at 38 register pins (88.5 ps worst)
+   drc          V1.M2.EN.2 35,665, M3.S.6 3,480, M2.S.6 404, V1.S.3 21, M2.S.2 3,
+                M4.S.2 2, and 17 M2 shapes missing from the GDS
+   lvs          pins on their nets; the same 17 shapes missing
+   rtl          44 registers differ, 1,842 undecided, 6,539 without a partner
+   ===========  ====================================================================
+
+Setup at the three corners of func is +1.4, +173.7 and +248.7 ps (SS, TT,
+FF), and hold +13.5, +8.0 and -3.5 ps. Power on the workload is 109 mW,
+and the static drop 1.72% on VDD and 1.48% on VSS, both estimates since
+the SRAM views are typical only. The worst hold path, from sign-off's
+report::
+
+   u_demap.u_weight.tag_q[71]$_DFF_P_/QN to u_demap.u_weight.tag_q[117]$_DFF_P_/D
+   -0.003519 ns, 4 of 35277 endpoints miss, by 0.005652 ns in all

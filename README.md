@@ -33,25 +33,29 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 25.56%, RVT 61.30% (`make check-vt`) | 75118d8, r10 |
 | leakage at TT | reported | 654.8 uW in standard cells, 1,943 uW with SRAMs and taps (`make check-vt`) | 75118d8, r10 |
 | scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
-| static IR drop | 3% per rail | not measured | |
+| static IR drop | 3% per rail | VDD 1.72% (12.0 mV), VSS 1.48% (10.4 mV), at 109 mW on the workload; an estimate, the SRAM views being typical only | 75118d8, r10 |
 | DRC, LVS, antennas | clean | DRC: six rules broken in 107 of 532 windows, 17 M2 shapes missing from the GDS; LVS: every pin on its net; no antenna rules in the kit | 75118d8, r10 |
 
 
 ## Status
 
-The design is not signed off. The RTL, the model and the testbench are
-complete at full size, and the bench, coverage and mutant checks pass. The
-whole flow has run once to a routed database (run r10): the clock tree
-clocks the flops within 82 ps and the SRAMs 80 ps ahead of them, global
-routing has no overflow, detailed routing ends with no violation, and an
-ECO that changes no wire takes setup from -36.5 ps to +1.4 ps on the
-flow's own extraction, with hold at -3.5 ps on four endpoints. The ECO
-that rerouted the nets of repaired cells did not converge and was
-replaced (`runs/r10-first-full-pass.rst`). The insertion delay of 426 ps
-misses its 350 ps target. The four-state check of the synthesized netlist
-(`make xcheck`) fails, because a configuration packet for a slot without a
-channel starts a terms job on SRAM words never written. Every open item
-stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The whole flow has run once at full size and
+one whole sign-off run judged the result (run r10,
+`runs/r10-first-full-pass.rst`).
+
+- **Passing:**
+  - the bench, coverage and mutants;
+  - gate simulation of the final netlist, and its equivalence to the synthesized one;
+  - structure, grid, placement, macros, power and IR drop;
+  - the corners and parasitics, and the constraints' checks.
+- **Timing:** setup is met at SS by 1.4 ps. Hold at FF misses by 3.5 ps on 4 of 35,277 endpoints.
+- **Electrical:** 49 pins exceed the slew limit at SS, and 38 register clock pins exceed 60 ps of clock slew at TT.
+- **DRC:** the deck finds six rules broken that stock blocks keep. 17 M2 shapes of the database are missing from the GDS.
+- **RTL proof:** the proof of the final netlist against the RTL is open, with 44 registers differing and many registers without a partner.
+- **Clock tree:** it misses its own targets, with 87.8 ps of register skew and 405.6 ps of insertion delay.
+- **Four-state check:** it fails because a configuration packet for a slot without a channel starts a terms job on SRAM words never written.
+
+Every open item stands in `signoff/pending` with its figure and cause.
 
 The synthesized design is three times the planned 50,000 cells. Its 149,567
 logic cells stand just below the sign-off size bar of 150,000, and the
@@ -65,7 +69,12 @@ needs a reason from a report, a review or a failing test.
 
 CI (`.ci/run`) took 2,113 s from a fresh clone with an empty build folder
 and 6 threads, with all six steps passing. The flow through placement is
-28 minutes of it.
+28 minutes of it. CI does not run the back end. `make signoff` was not
+timed as one command. Its parts took about 3 hours 5 minutes in this
+session (synthesis 6 minutes, floorplan to placement 21, clock tree 50,
+global route 13, detailed route 71 with 14 threads, ECO 6, leakage
+recovery and GDS 10, views 10), and the sign-off run took about two
+hours with 12 cores.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
