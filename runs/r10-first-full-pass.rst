@@ -102,9 +102,12 @@ Sign-off
 --------
 
 ``signoff run signoff/mud.toml -j 12 --record`` judged the final database
-and GDS. The pending list was read at the start of the run and still held
-rows for checks that had not run before, so checks that passed were
-marked as failing their stale rows. Those rows are removed now.
+and GDS. After two hours it was still checking routing tile by tile, with
+goals and record to follow, when the session ended, so the run has no
+verdict and wrote no ``runs/signoff.csv``. The pending list was read at
+its start and still held rows for checks that had not run before, so
+checks that passed were marked as failing their stale rows. Those rows are
+removed now.
 
 .. table:: Sign-off results
 
@@ -124,6 +127,8 @@ marked as failing their stale rows. Those rows are removed now.
                 M4.S.2 2, and 17 M2 shapes missing from the GDS
    lvs          pins on their nets; the same 17 shapes missing
    rtl          44 registers differ, 1,842 undecided, 6,539 without a partner
+   routing      unfinished; one tile re-checked by the router's checker had 10,000
+                Min Area (the cap), 2,827 Corner Spacing and 62 other markers
    ===========  ====================================================================
 
 Setup at the three corners of func is +1.4, +173.7 and +248.7 ps (SS, TT,

@@ -39,9 +39,11 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 
 ## Status
 
-The design is not signed off. The whole flow has run once at full size and
-one whole sign-off run judged the result (run r10,
-`runs/r10-first-full-pass.rst`).
+The design is not signed off. The whole flow has run once at full size,
+and a whole sign-off run with `--record` judged the result (run r10,
+`runs/r10-first-full-pass.rst`). That run had not ended when the session
+did: routing was still being checked, and goals and record had not run,
+so there is no verdict and no `runs/signoff.csv` yet.
 
 - **Passing:**
   - the bench, coverage and mutants;
@@ -73,8 +75,8 @@ and 6 threads, with all six steps passing. The flow through placement is
 timed as one command. Its parts took about 3 hours 5 minutes in this
 session (synthesis 6 minutes, floorplan to placement 21, clock tree 50,
 global route 13, detailed route 71 with 14 threads, ECO 6, leakage
-recovery and GDS 10, views 10), and the sign-off run took about two
-hours with 12 cores.
+recovery and GDS 10, views 10), and the sign-off run had taken two hours
+with 12 cores without finishing.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
