@@ -19,13 +19,14 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass | f43a99a, `signoff --only bench` |
+| bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass on the RTL (13 of 13 items) | 35a600f cases, r10 sign-off run |
+| gate simulation | bench on the final netlist | 20 of 20 runs pass, from random starts and all ones | 75118d8, r10 |
 | sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
 | line and branch coverage | 90% | 99.6% and 98.4% | 979f5fb, r01 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | f43a99a, `signoff --only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | 35a600f cases, r10 |
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 1.4 ps at SS in func, sign-off's extraction | 75118d8, r10 |
 | hold at FF | no violation | -3.5 ps, 4 of 35,277 endpoints, 5.7 ps in all | 75118d8, r10 |
-| cells | about 50,000 planned, sign-off setting 100,000 | 156,248 synthesized, 158,027 placed | f752268, r02 |
+| cells | about 50,000 planned, sign-off setting 100,000 | 156,248 synthesized, 158,028 placed, 171,097 after the tree and repair (taps and fill aside) | f752268, r02; 75118d8, r10 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
 | scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
 | skew and insertion delay | 80 ps and 350 ps | registers 87.8 ps, insertion 405.6 ps; SRAMs 80 ps ahead, one of ten 11 ps off (`make check-clock`) | 75118d8, r10 |
@@ -57,7 +58,11 @@ so there is no verdict and no `runs/signoff.csv` yet.
 - **Clock tree:** it misses its own targets, with 87.8 ps of register skew and 405.6 ps of insertion delay.
 - **Four-state check:** it fails because a configuration packet for a slot without a channel starts a terms job on SRAM words never written.
 
-Every open item stands in `signoff/pending` with its figure and cause.
+Closed: the items listed as passing above. Open, each a row of
+`signoff/pending` with its figure and cause: hold, slew, clock slew, DRC,
+the missing GDS shapes (LVS), routing markers, the RTL proof, the
+unfinished record, register skew, insertion delay, the four-state check,
+the clock trunk's layers and the plan's M8 and M9 grid.
 
 The synthesized design is three times the planned 50,000 cells. Its 149,567
 logic cells stand just below the sign-off size bar of 150,000, and the
