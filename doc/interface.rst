@@ -168,6 +168,9 @@ order. The cases where requests meet on one slot or resource are these.
                                                within five beats of the header
    configuration after a channel packet        the demapper factors and reciprocals are recomputed
                                                from the stored Gram entries; later groups use them
+   configuration of a slot that is not loaded  the noise field and modulations are stored, and
+                                               nothing is computed until a whole channel packet
+                                               of the slot arrives
    groups of different slots                   processed in arrival order; a Gram frame or
                                                configuration of another slot may run between them
    eight symbol buffers in use                 a symbol packet that opens a group waits at its

@@ -128,8 +128,11 @@ lanes, pair 0 first, and the term unit stores the bare Gram entries. The
 term unit then computes, pair by pair, the determinant and its reciprocal,
 and after all four reciprocals the demapper factors of the eight users. A
 Gram frame can start in the free update half of a group's last step, so it
-costs 64 cycles and not 96. A configuration packet starts the same
-computation from the stored Gram entries, with no Gram frame.
+costs 64 cycles and not 96. A configuration packet for a loaded slot starts
+the same computation from the stored Gram entries, with no Gram frame. A
+configuration packet for a slot that is not loaded only stores the noise
+field and modulations, since the slot has no Gram entries yet; the Gram
+frame of its next channel packet uses them.
 
 A group of a slot whose terms are being computed starts only once the
 reciprocal of pair 0 is stored. The term unit finishes each later pair's

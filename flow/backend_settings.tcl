@@ -19,8 +19,11 @@ set macro_clock_chain 60
 # while their inputs have at least 360 ps of setup slack, so they are
 # clocked 80 ps ahead of the flops' median.
 set macro_clock_advance 80
-set clock_cluster_size 30
-set clock_cluster_diameter 60
+# r10 had 38 register clock pins over the 60 ps slew bar at TT (88.5 ps
+# worst) with clusters of 30 sinks within 60 um, so leaf clusters are
+# smaller now.
+set clock_cluster_size 24
+set clock_cluster_diameter 50
 set clock_wire_layer M5
 set clock_upper_layers M6-M7
 set trunk_width 0.096
@@ -35,6 +38,13 @@ set insertion_limit 350
 set cts_setup_margin 50
 set setup_margin 20
 set hold_margin 10
+
+# At global route, hold is repaired on the placement estimate. In r10 a
+# margin of 10 ps there ended at -1.5 ps after extraction, so that repair
+# keeps 15 ps. Slew and capacitance keep 20% in hand for the same reason:
+# 57 pins were over their limits after extraction.
+set grt_hold_margin 15
+set electrical_margin 20
 
 # Hold repair may use the kit's delay cells, which the flavour filter
 # otherwise bars with the other weak cells. One takes the place of two or

@@ -65,7 +65,8 @@ proc setup_slack_of {inst} {
 set hold_swap_rounds 5
 set hold_swap_paths 500
 set hold_swap_setup_floor 30
-set slower [dict create SL R R L]
+# SLVT is the fastest flavour and RVT the slowest
+set slower [dict create SL L L R]
 set setup_swaps 0
 for {set round 0} {$round < $hold_swap_rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $hold_swap_paths -endpoint_path_count 1]
@@ -96,6 +97,52 @@ for {set round 0} {$round < $hold_swap_rounds} {incr round} {
         break
     }
 }
+
+# Slew and capacitance: the driver of each net with a violating pin goes
+# to SLVT, whose stronger drive shortens the edge without a new wire.
+with_output_to_variable electrical_report {
+    report_check_types -max_slew -max_capacitance -violators
+}
+set drivers {}
+foreach line [split $electrical_report \n] {
+    if {![string match *VIOLATED* $line]} {
+        continue
+    }
+    set name [lindex $line 0]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        # a port: its own buffer is the driver or the load, found from the net
+        set iterm NULL
+        set net [$block findNet $name]
+    } else {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $name in the database, from the line '$line'"
+        }
+        set net [$iterm getNet]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net for $name, from the line '$line'"
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            dict set drivers [[$driver getInst] getName] 1
+        }
+    }
+}
+set electrical_swaps 0
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] in $macro_masters} {
+        continue
+    }
+    lassign [flavour_of $inst] base tag
+    if {$tag ne "SL" && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+        replace_cell [sta::find_instance $name] ${base}_ASAP7_75t_SL
+        incr electrical_swaps
+    }
+}
+puts "eco: [dict size $drivers] drivers of slew and capacitance violations, $electrical_swaps swapped to SLVT"
 
 set swapped 0
 for {set round 0} {$round < $hold_swap_rounds} {incr round} {
@@ -134,7 +181,7 @@ for {set round 0} {$round < $hold_swap_rounds} {incr round} {
 
 lassign [violations] setup hold electrical
 set channel [open $summary a]
-puts $channel "$setup_swaps cells swapped to SLVT for setup, $swapped to a slower flavour for hold"
+puts $channel "$setup_swaps cells swapped to SLVT for setup, $electrical_swaps drivers to SLVT for slew and capacitance, $swapped to a slower flavour for hold"
 puts $channel [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
 close $channel
 

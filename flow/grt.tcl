@@ -27,9 +27,9 @@ tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
 # which for the short hold paths at FF differs little, and the repaired
 # design is then routed again from scratch, in a few minutes.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement

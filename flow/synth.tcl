@@ -18,7 +18,12 @@ foreach lib [concat $ss_libs $macro_libs] {
 # design
 read_slang -D SYNTHESIS --top $design {*}$rtl_files
 hierarchy -check -top $design
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# State machines keep the RTL's encoding and their synchronous reset
+# (-nofsm). Recoded to one-hot, a state bit took its reset only through the
+# transition logic, which a four-state simulation of the netlist cannot
+# resolve from an unknown start (make xcheck: the term unit's operation
+# register stayed unknown through reset).
+synth -top $design -flatten -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
 
 # clockgate leaves out a register whose reset acts regardless of its enable
 # ($_SDFFE_). Its reset is folded into the enable instead, so that the gate

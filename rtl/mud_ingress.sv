@@ -238,6 +238,7 @@ module mud_ingress (
   logic commit_packet;
   logic close_group;
   logic push_gram;
+  logic store_config;
   logic push_config;
 
   always_comb begin
@@ -253,7 +254,7 @@ module mud_ingress (
     commit_packet = 1'b0;
     close_group = 1'b0;
     push_gram = 1'b0;
-    push_config = 1'b0;
+    store_config = 1'b0;
 
     case (state)
       HEADER: begin
@@ -312,7 +313,7 @@ module mud_ingress (
             state_next = HEADER;
           end else if (job_room) begin
             pop = 1'b1;
-            push_config = 1'b1;
+            store_config = 1'b1;
             state_next = HEADER;
           end
         end
@@ -478,6 +479,10 @@ module mud_ingress (
   logic [7:0]  slot_group_release;
   logic [7:0]  slot_term_release;
 
+  // A configuration recomputes the terms only of a slot whose channel is
+  // loaded: a slot without one has no Gram words in the terms memory, and
+  // its Gram job takes the stored noise variance when the channel arrives.
+  assign push_config = store_config & slot_loaded[packet_slot];
   assign job_push = close_group | push_gram | push_config;
   assign job_push_kind = close_group ? KIND_GROUP : push_gram ? KIND_GRAM : KIND_CONFIG;
   assign job_push_slot = close_group ? group_slot : packet_slot;
@@ -511,7 +516,7 @@ module mud_ingress (
     if (unit_reset) begin
       cfg_noise <= '0;
       cfg_mod <= '0;
-    end else if (push_config) begin
+    end else if (store_config) begin
       // constant slices, because Yosys mis-reads a variable part-select on the left
       for (int slot = 0; slot < 8; slot++) begin
         if (packet_slot == 3'(slot)) begin
