@@ -65,6 +65,7 @@ foreach flavour $flavours {
 set slvt_limit 28.0
 set rvt_floor 30.0
 set leakage_slack_margin 40
+set leakage_keep_slack 10
 
 # abstract and timing views
 set view_corners {ss ff}

@@ -83,14 +83,20 @@ set channel [open $summary w]
 puts $channel [format "before: LVT %d, RVT %d, SLVT %d of %d cells; setup %.1f ps, hold %.1f ps" \
     [dict get $counts L] [dict get $counts R] [dict get $counts SL] $cells $start_setup $start_hold]
 
-# Cells are swapped to RVT in batches, those with the most slack first:
-# SLVT cells until SLVT is within its limit, then LVT cells until RVT
-# reaches its floor. A swapped cell whose slack falls below the start's
-# worst, or below zero, goes back, and so does the whole batch if the
-# design's worst slack does.
-foreach {from enough} [list \
-        $slvt {[dict get $counts SL] <= $slvt_limit * $cells / 100.0} \
-        [flavour_tag LVT] {[dict get $counts R] >= $rvt_floor * $cells / 100.0}] {
+# Cells are swapped in batches, those with the most slack first: SLVT
+# cells to RVT until SLVT is within its limit, then LVT cells to RVT until
+# RVT reaches its floor, and then every SLVT cell left with enough slack
+# to LVT, since SLVT gave 91% of the cells' leakage in r10 while within
+# its limit. A swapped cell whose slack falls below the floor goes back,
+# and so does the whole batch if the design's worst slack does. The floor
+# is the start's worst slack or zero, whichever is lower, and for the last
+# pass also no higher than leakage_keep_slack, so that it leaves paths met
+# ones with a margin.
+set lvt [flavour_tag LVT]
+foreach {from to enough pass_floor} [list \
+        $slvt $rvt {[dict get $counts SL] <= $slvt_limit * $cells / 100.0} $floor \
+        $lvt $rvt {[dict get $counts R] >= $rvt_floor * $cells / 100.0} $floor \
+        $slvt $lvt {0} [expr {min($start_setup, $leakage_keep_slack)}]] {
     set candidates {}
     foreach inst [$block getInsts] {
         if {[dict exists $clock_cells $inst]} {
@@ -104,27 +110,27 @@ foreach {from enough} [list \
         }
     }
     set candidates [lsort -real -decreasing -index 0 $candidates]
-    puts "leakage: [llength $candidates] ${from}VT cells with more than $leakage_slack_margin ps of slack"
+    puts "leakage: [llength $candidates] ${from}VT cells with more than $leakage_slack_margin ps of slack, to ${to}VT"
 
     set position 0
     set batch 2000
     while {![expr $enough] && $position < [llength $candidates]} {
         set swapped {}
         foreach entry [lrange $candidates $position [expr {$position + $batch - 1}]] {
-            swap [lindex $entry 1] $rvt
+            swap [lindex $entry 1] $to
             lappend swapped [lindex $entry 1]
         }
         incr position $batch
         set returned 0
         foreach inst $swapped {
-            if {[worst_setup_slack $inst] < $floor} {
+            if {[worst_setup_slack $inst] < $pass_floor} {
                 swap $inst $from
                 incr returned
             }
         }
-        if {[worst_slack max] < $floor} {
+        if {[worst_slack max] < $pass_floor} {
             foreach inst $swapped {
-                if {[string match *_ASAP7_75t_$rvt [[$inst getMaster] getName]]} {
+                if {[string match *_ASAP7_75t_$to [[$inst getMaster] getName]]} {
                     swap $inst $from
                     incr returned
                 }
