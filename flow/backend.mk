@@ -94,7 +94,17 @@ scan-shift: $(SCAN_SOURCE) $(CELL_MODELS)
 
 XCHECK_NETLIST := $(or $(NETLIST),$(BUILD)/1_synth.v)
 
+# the four-state check runs these cases, each a stretch of 600 beats, and
+# fails if any of them does
+XCHECK_CASES ?= malformed reset noise_change short_groups
+
 xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/logs $(CHECKS)/sim
 	iverilog -g2012 -s xcheck_tb -o $(CHECKS)/sim/xcheck.vvp scripts/xcheck_tb.sv $(XCHECK_NETLIST) $(CELL_MODELS) models/*.sv
-	timeout 1800 vvp -n $(CHECKS)/sim/xcheck.vvp 2>&1 | tee $(CHECKS)/logs/xcheck.log
+	status=0; \
+	for case in $(XCHECK_CASES); do \
+	    echo "xcheck: case $$case"; \
+	    timeout 1800 vvp -n $(CHECKS)/sim/xcheck.vvp +case=tests/cases/$$case/in.hex +beats=600 > $(CHECKS)/logs/xcheck_$$case.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/logs/xcheck_$$case.log || { echo "xcheck: no verdict for $$case"; status=1; }; \
+	done; \
+	exit $$status

@@ -69,10 +69,16 @@ logic cells stand just below the sign-off size bar of 150,000, and the
 outline was sized from this synthesis, so the die is 278.64 x 185.76 um and
 not the planned 190 x 127 um (`runs/r02-first-placement.rst`).
 
-The RTL is frozen at commit 979f5fb, the last commit that changed `rtl/`.
-The outline in use is fixed with it: die 278.64 x 185.76 um, core
-274.32 x 181.44 um, 53.1% utilization at the floorplan. A later RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 979f5fb. It has changed once since, at
+commit de3d975, for a failing test: the four-state check (`make xcheck`)
+showed `s_axis_tready` unknown after a configuration packet for a slot
+without a channel, which started a terms job on Gram words never written.
+Such a packet now only stores the slot's noise field and modulations
+(`doc/specification.rst`, Gram frame; `doc/interface.rst`, outcomes).
+The same commit synthesizes state machines in their RTL encoding. The
+outline in use is unchanged: die 278.64 x 185.76 um, core 274.32 x
+181.44 um, 53.1% utilization at the floorplan. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 CI (`.ci/run`) took 2,113 s from a fresh clone with an empty build folder
 and 6 threads, with all six steps passing. The flow through placement is
