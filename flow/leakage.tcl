@@ -88,15 +88,17 @@ puts $channel [format "before: LVT %d, RVT %d, SLVT %d of %d cells; setup %.1f p
 # RVT reaches its floor, and then every SLVT cell left with enough slack
 # to LVT, since SLVT gave 91% of the cells' leakage in r10 while within
 # its limit. A swapped cell whose slack falls below the floor goes back,
-# and so does the whole batch if the design's worst slack does. The floor
-# is the start's worst slack or zero, whichever is lower, and for the last
-# pass also no higher than leakage_keep_slack, so that it leaves paths met
-# ones with a margin.
+# and so does the whole batch if the design's worst slack does. For the
+# first two passes the floor of both is the start's worst slack or zero,
+# whichever is lower. In the last pass a swapped cell keeps
+# leakage_keep_slack, so that no new endpoint fails and paths met stay met
+# with a margin, and the design's worst slack may not fall below the
+# start's.
 set lvt [flavour_tag LVT]
-foreach {from to enough pass_floor} [list \
-        $slvt $rvt {[dict get $counts SL] <= $slvt_limit * $cells / 100.0} $floor \
-        $lvt $rvt {[dict get $counts R] >= $rvt_floor * $cells / 100.0} $floor \
-        $slvt $lvt {0} [expr {min($start_setup, $leakage_keep_slack)}]] {
+foreach {from to enough pass_floor design_floor} [list \
+        $slvt $rvt {[dict get $counts SL] <= $slvt_limit * $cells / 100.0} $floor $floor \
+        $lvt $rvt {[dict get $counts R] >= $rvt_floor * $cells / 100.0} $floor $floor \
+        $slvt $lvt {0} $leakage_keep_slack [expr {min($start_setup, $leakage_keep_slack)}]] {
     set candidates {}
     foreach inst [$block getInsts] {
         if {[dict exists $clock_cells $inst]} {
@@ -128,7 +130,7 @@ foreach {from to enough pass_floor} [list \
                 incr returned
             }
         }
-        if {[worst_slack max] < $pass_floor} {
+        if {[worst_slack max] < $design_floor} {
             foreach inst $swapped {
                 if {[string match *_ASAP7_75t_$to [[$inst getMaster] getName]]} {
                     swap $inst $from
