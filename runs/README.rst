@@ -20,7 +20,7 @@ reached. Records of the runs that decided something are beside this file.
    r08   0019908   placed GDS, DRC   \-           \-          \-    \-        12,750  \-           ``r08-grid-vias``
    r09   0019908   global route      -64.19       -8,022      -50   0         \-   28,518       ``r09-global-route-trial``
    r10   75118d8   sign-off run      +1.4         \-          -3.5  0         0         28,745       ``r10-first-full-pass``
-   r11   eed35dc   sign-off run      -11.6        \-          -0.5  0         0         28,841       ``r11-second-full-pass``
+   r11   3bb15bb   sign-off run      -11.6        \-          -0.5  0         0         28,841       ``r11-second-full-pass``
    ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -34,8 +34,8 @@ Run r10 ran the scripts of 0019908 to the detailed route and those of
 timing is sign-off's (setup at SS and hold at FF in func) and its DRC
 column the router's count; the deck's findings are in its record.
 
-Run r11 ran every stage from synthesis, with the scripts of eed35dc (the
-leakage stage with its fix in the commit after it). Its WNS and hold are
+Run r11 ran every stage from synthesis, with the scripts of 3bb15bb. Its
+WNS and hold are
 the flow's own timing after leakage recovery (setup at SS, hold at FF in
 ``func``); sign-off's figures are in its record.
 

@@ -3,8 +3,9 @@ Run r11: second full pass, from an empty build folder
 
 The build folder of r10 was gone at the start of this run, so every
 stage ran again, from synthesis to the views, with the scripts of commit
-eed35dc (8 threads, 14 for detailed routing). Commits de3d975 and eed35dc
-changed, against r10:
+3bb15bb (8 threads, 14 for detailed routing). The leakage stage was
+stopped once and run again after the fix of 3bb15bb (see below); no other
+stage was rerun. Commits de3d975 to 3bb15bb changed, against r10:
 
 - ``rtl/mud_ingress.sv``: a configuration packet for a slot that is not
   loaded only stores the noise field and modulations, and starts no terms
@@ -25,8 +26,11 @@ changed, against r10:
   entry for LVT), and the drivers of nets with slew or capacitance misses
   go to SLVT.
 - ``flow/leakage.tcl``: after the Vt limits are met, SLVT cells with more
-  than 40 ps of slack go to LVT, keeping the worst setup slack at the
-  start's or 10 ps, whichever is lower.
+  than 40 ps of slack go to LVT. Each swapped cell keeps 10 ps of slack,
+  and the design's worst slack may not fall below the start's. The first
+  version (eed35dc) let a swapped cell fall to the start's worst slack,
+  which, with setup missed at the start, could make new failing
+  endpoints; it was stopped in its first batches and replaced.
 
 Synthesis
 ---------
@@ -114,3 +118,46 @@ The setup miss is in the solver's partial products
 (``u_solver.gs_op_chunk_q[3][3]`` to ``gs_pp_q[3][33]``), all SLVT after
 the swaps. The hold miss is at one scan flop behind an RVT NOR2 and AO21,
 which have no slower flavour. Both need new cells and wires.
+
+Leakage recovery moved 21,221 SLVT cells to LVT (30,674 had more than
+40 ps of slack; the rest went back to keep 10 ps). From
+``build/mud/reports/leakage_before.rpt`` and ``leakage_after.rpt``, at TT::
+
+   before  LVT 22435 13.09%  53.923 uW   RVT 104032 60.71% 7.562 uW   SLVT 44878 26.19% 603.572 uW
+           cells 665.057 uW; macros and taps included 1953.576 uW
+   after   LVT 43656 25.48%  72.722 uW   RVT 104032 60.71% 7.562 uW   SLVT 23657 13.81% 412.852 uW
+           cells 493.136 uW; macros and taps included 1781.680 uW
+
+Setup went from -11.8 to -11.6 ps and hold stayed at -0.5 ps. The
+leakage figures rest on the SRAMs' typical-only views and are estimates.
+
+Fill, the final database, the DEF and the GDS took 4 minutes, and the
+views 11. The picture ``runs/layout.png`` is drawn from
+``build/mud/final.def``.
+
+Clock slew at TT was estimated before sign-off with OpenROAD on the ECO
+database, TT Liberty and the extracted parasitics: 18 of 17,474 clock
+pins over 60 ps, the reset synchronizer's two flops the worst (136.2 and
+101.6 ps), then two ``u_seq.fill_addr_q`` flops (84.9 ps) and 14 of lane
+2's ``buffer_q`` (up to 68.2 ps). r10 had 38 pins up to 88.5 ps.
+
+DRC in one window
+-----------------
+
+The kit deck's rules V1.M2.EN.2, M2.S.6 and M3.S.6 were run alone by
+KLayout on a 15 by 15 um window of ``final.gds`` (x 130 to 145, y 90 to
+105 um): 753 V1.M2.EN.2, 65 M3.S.6 and 4 M2.S.6 markers. The shapes under
+the first V1.M2.EN.2 marker, read from the GDS::
+
+   V1  143.316 102.366 143.334 102.384  VIA_VIA12
+   M2  143.311 102.366 143.339 102.384  VIA_VIA12 and VIA_VIA23
+   V2  143.316 102.366 143.334 102.384  VIA_VIA23
+   M3  143.316 101.664 143.334 102.384  routed wire
+
+It is a pin access stacked from M1 to M3, whose M2 is only the vias' pad:
+it encloses V1 by exactly 5 nm on two sides and by 0 on the others. The
+deck forms the M2 beside V1 within 5 nm plus 2 database units, shrinks it
+by 2.5 nm and grows it back, which removes a strip exactly 5 nm wide, so
+an end-cap of exactly 5 nm counts as none. The router's rules take 5 nm
+as enough. Whether stock blocks avoid such stacks, or have no pad of
+exactly 5 nm, was not checked.

@@ -26,13 +26,13 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | 35a600f cases, r10 |
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 1.4 ps at SS in func, sign-off's extraction | 75118d8, r10 |
 | hold at FF | no violation | -3.5 ps, 4 of 35,277 endpoints, 5.7 ps in all | 75118d8, r10 |
-| cells | about 50,000 planned, sign-off setting 100,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | eed35dc, r11 |
+| cells | about 50,000 planned, sign-off setting 100,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
 | scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
 | skew and insertion delay | 80 ps and 350 ps | registers 87.8 ps, insertion 405.6 ps; SRAMs 80 ps ahead, one of ten 11 ps off (`make check-clock`) | 75118d8, r10 |
-| routing congestion | no overflow | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations | eed35dc, r11 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | eed35dc, r11 |
-| leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | eed35dc, r11 |
+| routing congestion | no overflow | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations | 3bb15bb, r11 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | 3bb15bb, r11 |
+| leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | 3bb15bb, r11 |
 | scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
 | static IR drop | 3% per rail | VDD 1.72% (12.0 mV), VSS 1.48% (10.4 mV), at 109 mW on the workload; an estimate, the SRAM views being typical only | 75118d8, r10 |
 | DRC, LVS, antennas | clean | DRC: six rules broken in 107 of 532 windows, 17 M2 shapes missing from the GDS; LVS: every pin on its net; no antenna rules in the kit | 75118d8, r10 |
