@@ -19,17 +19,17 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass on the RTL (13 of 13 items) | 35a600f cases, r10 sign-off run |
-| gate simulation | bench on the final netlist | 20 of 20 runs pass, from random starts and all ones | 75118d8, r10 |
+| bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass on the RTL (13 of 13 items) | 3bb15bb, r11 sign-off run |
+| gate simulation | bench on the final netlist | 20 of 20 runs pass, from random starts and all ones; equivalence to the synthesized netlist proved | 3bb15bb, r11 sign-off run |
 | sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
-| line and branch coverage | 90% | 99.6% and 98.4% | 979f5fb, r01 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | 35a600f cases, r10 |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 1.4 ps at SS in func, sign-off's extraction | 75118d8, r10 |
-| hold at FF | no violation | -3.5 ps, 4 of 35,277 endpoints, 5.7 ps in all | 75118d8, r10 |
+| line and branch coverage | 90% | 99.6% and 98.7% | de3d975, `signoff run --only coverage,mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | de3d975, `signoff run --only coverage,mutants` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func (flow's timing on its extraction); r10 met it by 1.4 ps in sign-off | 3bb15bb, r11; 75118d8, r10 |
+| hold at FF | no violation | -0.5 ps at one endpoint (flow's timing); r10 -3.5 ps in sign-off | 3bb15bb, r11; 75118d8, r10 |
 | cells | about 50,000 planned, sign-off setting 100,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
 | scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
-| skew and insertion delay | 80 ps and 350 ps | registers 87.8 ps, insertion 405.6 ps; SRAMs 80 ps ahead, one of ten 11 ps off (`make check-clock`) | 75118d8, r10 |
+| skew and insertion delay | 80 ps and 350 ps | registers 95.4 ps, insertion 416.1 ps; SRAMs 80 ps ahead, one of ten 10.1 ps off (`make check-clock`) | 3bb15bb, r11 |
 | routing congestion | no overflow | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations | 3bb15bb, r11 |
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | 3bb15bb, r11 |
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | 3bb15bb, r11 |
@@ -40,29 +40,40 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 
 ## Status
 
-The design is not signed off. The whole flow has run once at full size,
-and a whole sign-off run with `--record` judged the result (run r10,
-`runs/r10-first-full-pass.rst`). That run had not ended when the session
-did: routing was still being checked, and goals and record had not run,
-so there is no verdict and no `runs/signoff.csv` yet.
+The design is not signed off. The whole flow has run twice at full size.
+Run r11 (`runs/r11-second-full-pass.rst`) rebuilt everything from an empty
+build folder with the RTL change of de3d975 and the back-end changes up to
+3bb15bb, and a whole sign-off run with `--record` was started on its
+final database and GDS. When this was written it had passed lock,
+design, bench, coverage, size, structure, mutants, equiv, gatesim and
+crossings, with antenna not applicable (the kit has no antenna rules);
+the RTL proof, layout, deck and timing checks were still running, so
+there is no verdict yet, and the figures below are the flow's own.
 
-- **Passing:**
-  - the bench, coverage and mutants;
-  - gate simulation of the final netlist, and its equivalence to the synthesized one;
-  - structure, grid, placement, macros, power and IR drop;
-  - the corners and parasitics, and the constraints' checks.
-- **Timing:** setup is met at SS by 1.4 ps. Hold at FF misses by 3.5 ps on 4 of 35,277 endpoints.
-- **Electrical:** 49 pins exceed the slew limit at SS, and 38 register clock pins exceed 60 ps of clock slew at TT.
-- **DRC:** the deck finds six rules broken that stock blocks keep. 17 M2 shapes of the database are missing from the GDS.
-- **RTL proof:** the proof of the final netlist against the RTL is open, with 44 registers differing and many registers without a partner.
-- **Clock tree:** it misses its own targets, with 87.8 ps of register skew and 405.6 ps of insertion delay.
-- **Four-state check:** it fails because a configuration packet for a slot without a channel starts a terms job on SRAM words never written.
+- **Timing (flow's own, after the ECO and leakage recovery):** setup at SS
+  misses by 11.6 ps in the solver's partial products, whose cells are all
+  SLVT; hold at FF misses by 0.5 ps at one scan flop behind two RVT cells.
+  Both need new cells and wires, which the ECO, limited to flavour swaps,
+  does not make.
+- **Electrical:** 6 pins over the 320 ps slew limit at SS, by at most
+  2.9 ps (57 before the global-route margin); clock slew at TT over 60 ps at
+  18 clock pins, the reset synchronizer worst (136 ps).
+- **DRC:** the V1.M2.EN.2 markers come from pin accesses stacked from M1
+  to M3 whose M2 pad encloses V1 by exactly 5 nm, which the deck reads as
+  no end-cap. The other rules and the 17 M2 shapes missing from r10's GDS
+  are not diagnosed.
+- **RTL proof:** the proof of the netlist against the RTL fails already
+  on the synthesized netlist, with thousands of registers unmatched or
+  differing; cause not found.
+- **Clock tree:** it misses its own targets, with 95.4 ps of register skew
+  and 416.1 ps of insertion delay.
+- **Four-state check:** the case `reset` passes; three cases fail once the
+  first result drains, from four-state pessimism at one egress counter.
 
-Closed: the items listed as passing above. Open, each a row of
-`signoff/pending` with its figure and cause: hold, slew, clock slew, DRC,
-the missing GDS shapes (LVS), routing markers, the RTL proof, the
-unfinished record, register skew, insertion delay, the four-state check,
-the clock trunk's layers and the plan's M8 and M9 grid.
+Open, each a row of `signoff/pending` with its figure and cause: the RTL
+proof, routing markers, DRC, LVS, slack, clock slew, electrical, register
+skew, insertion delay, the clock trunk's layers, the plan's M8 and M9 grid
+and the four-state check.
 
 The synthesized design is three times the planned 50,000 cells. Its 149,567
 logic cells stand just below the sign-off size bar of 150,000, and the
@@ -80,14 +91,14 @@ outline in use is unchanged: die 278.64 x 185.76 um, core 274.32 x
 181.44 um, 53.1% utilization at the floorplan. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-CI (`.ci/run`) took 2,113 s from a fresh clone with an empty build folder
-and 6 threads, with all six steps passing. The flow through placement is
-28 minutes of it. CI does not run the back end. `make signoff` was not
-timed as one command. Its parts took about 3 hours 5 minutes in this
-session (synthesis 6 minutes, floorplan to placement 21, clock tree 50,
-global route 13, detailed route 71 with 14 threads, ECO 6, leakage
-recovery and GDS 10, views 10), and the sign-off run had taken two hours
-with 12 cores without finishing.
+CI (`.ci/run`) took 2,801 s from a fresh clone of de3d975 with an empty
+build folder and 4 threads, beside the back end of r11, with all six steps
+passing. CI does not run the back end. `make signoff` was not timed as one
+command. In r11 its parts ran from an empty build folder as `make place`,
+`make final views` and the sign-off run: synthesis 6 minutes, floorplan to
+placement 28, clock tree 60, global route 18, detailed route 72 with 14
+threads, ECO 7, leakage recovery 36, fill and GDS 4, views 11, about 4 hours
+before the sign-off run.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
