@@ -161,3 +161,36 @@ by 2.5 nm and grows it back, which removes a strip exactly 5 nm wide, so
 an end-cap of exactly 5 nm counts as none. The router's rules take 5 nm
 as enough. Whether stock blocks avoid such stacks, or have no pad of
 exactly 5 nm, was not checked.
+
+Sign-off
+--------
+
+``signoff run signoff/mud.toml -j 14 --record --out build/signoff/mud``
+was started on r11's final database and GDS at the end of the back end.
+The checks that had ended when this was written:
+
+.. table:: Sign-off results of r11
+
+   ===========  ====================================================================
+   check        result
+   ===========  ====================================================================
+   passing      lock, design, bench (13 of 13), coverage, size, structure, mutants,
+                equiv, gatesim (20 of 20), crossings, grid, placement
+   N/A          antenna (no rules in the kit), frozen, rebuilt
+   drc          in 107 of 532 windows: V1.M2.EN.2 35,952, M3.S.6 3,322, M2.S.6 347,
+                V1.S.3 17, M2.S.2 1; 23 M2 shapes of the database missing from
+                the GDS; 120,143 markers in 22 rules that stock blocks break too,
+                not judged
+   rtl          6,658 of 17,640 registers differ or are unmatched, 21 SRAM inputs
+                differ
+   ===========  ====================================================================
+
+The 23 missing shapes are M2 stubs 3 nm long with no extension that the
+router wrote into the DEF, for example on net ``_007102_``::
+
+   VIA23 ( * 126477 ) VIA23 ( 128820 * ) ( 128817 * 0 )
+
+KLayout's DEF reader joins such paths away when ``flow/stream.py`` makes
+the GDS, and ``build/mud/logs/final.log`` has 25 warnings of the kind::
+
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), first point 515556,505908) (line=1552210, cell=, file=final.def)
