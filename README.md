@@ -35,7 +35,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | 3bb15bb, r11 |
 | scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
 | static IR drop | 3% per rail | VDD 1.72% (12.0 mV), VSS 1.48% (10.4 mV), at 109 mW on the workload; an estimate, the SRAM views being typical only | 75118d8, r10 |
-| DRC, LVS, antennas | clean | DRC: six rules broken in 107 of 532 windows, 17 M2 shapes missing from the GDS; LVS: every pin on its net; no antenna rules in the kit | 75118d8, r10 |
+| DRC, LVS, antennas | clean | DRC: five rules broken in 107 of 532 windows (V1.M2.EN.2 35,952), 23 M2 shapes missing from the GDS; no antenna rules in the kit | 3bb15bb, r11 sign-off run; LVS of r11 not yet reported |
 
 
 ## Status
@@ -45,10 +45,11 @@ Run r11 (`runs/r11-second-full-pass.rst`) rebuilt everything from an empty
 build folder with the RTL change of de3d975 and the back-end changes up to
 3bb15bb, and a whole sign-off run with `--record` was started on its
 final database and GDS. When this was written it had passed lock,
-design, bench, coverage, size, structure, mutants, equiv, gatesim and
-crossings, with antenna not applicable (the kit has no antenna rules);
-the RTL proof, layout, deck and timing checks were still running, so
-there is no verdict yet, and the figures below are the flow's own.
+design, bench, coverage, size, structure, mutants, equiv, gatesim,
+crossings, grid and placement, with antenna not applicable (the kit has
+no antenna rules), and found drc and rtl open; routing, power, IR drop,
+LVS and the timing checks were still running, so there is no verdict
+yet, and the timing figures below are the flow's own.
 
 - **Timing (flow's own, after the ECO and leakage recovery):** setup at SS
   misses by 11.6 ps in the solver's partial products, whose cells are all
@@ -60,8 +61,9 @@ there is no verdict yet, and the figures below are the flow's own.
   18 clock pins, the reset synchronizer worst (136 ps).
 - **DRC:** the V1.M2.EN.2 markers come from pin accesses stacked from M1
   to M3 whose M2 pad encloses V1 by exactly 5 nm, which the deck reads as
-  no end-cap. The other rules and the 17 M2 shapes missing from r10's GDS
-  are not diagnosed.
+  no end-cap. The 23 M2 shapes missing from the GDS are 3 nm stubs that
+  KLayout's DEF reader joins away in `flow/stream.py`. The corner-spacing
+  rules on M2 and M3 are not diagnosed.
 - **RTL proof:** the proof of the netlist against the RTL fails already
   on the synthesized netlist, with thousands of registers unmatched or
   differing; cause not found.
