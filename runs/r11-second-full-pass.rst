@@ -194,3 +194,12 @@ KLayout's DEF reader joins such paths away when ``flow/stream.py`` makes
 the GDS, and ``build/mud/logs/final.log`` has 25 warnings of the kind::
 
    Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), first point 515556,505908) (line=1552210, cell=, file=final.def)
+
+The routing check re-reads the nets from DEF and runs the router's
+checker strip by strip. Its first strip of r11's final database reports
+10,000 Min Area markers (the report's cap), 8,830 of them on M2, each a
+pad of 28 by 18 nm (504 nm2, the minimum area) at a pin access stacked
+from M1 to M3, the same pads that break V1.M2.EN.2; and 2,741 Corner
+Spacing, 39 end-of-line keep-out, 10 metal spacing and 2 end-of-line
+spacing markers. The router's own run ended with none. The check was
+still working through the strips when this was written.
