@@ -175,7 +175,7 @@ The checks that had ended when this was written:
    check        result
    ===========  ====================================================================
    passing      lock, design, bench (13 of 13), coverage, size, structure, mutants,
-                equiv, gatesim (20 of 20), crossings, grid, placement
+                equiv, gatesim (20 of 20), crossings, grid, placement, power
    N/A          antenna (no rules in the kit), frozen, rebuilt
    drc          in 107 of 532 windows: V1.M2.EN.2 35,952, M3.S.6 3,322, M2.S.6 347,
                 V1.S.3 17, M2.S.2 1; 23 M2 shapes of the database missing from
@@ -183,6 +183,9 @@ The checks that had ended when this was written:
                 not judged
    rtl          6,658 of 17,640 registers differ or are unmatched, 21 SRAM inputs
                 differ
+   lvs          6 of 7 items pass, every pin and port on its net; the 23 M2 shapes
+                missing from the GDS fail the seventh
+   power        passes (its figure is written to the report at the run's end)
    ===========  ====================================================================
 
 The 23 missing shapes are M2 stubs 3 nm long with no extension that the

@@ -35,7 +35,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | 3bb15bb, r11 |
 | scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
 | static IR drop | 3% per rail | VDD 1.72% (12.0 mV), VSS 1.48% (10.4 mV), at 109 mW on the workload; an estimate, the SRAM views being typical only | 75118d8, r10 |
-| DRC, LVS, antennas | clean | DRC: five rules broken in 107 of 532 windows (V1.M2.EN.2 35,952), 23 M2 shapes missing from the GDS; no antenna rules in the kit | 3bb15bb, r11 sign-off run; LVS of r11 not yet reported |
+| DRC, LVS, antennas | clean | DRC: five rules broken in 107 of 532 windows (V1.M2.EN.2 35,952), 23 M2 shapes missing from the GDS; no antenna rules in the kit | 3bb15bb, r11 sign-off run (LVS: pins on their nets, the same 23 shapes missing) |
 
 
 ## Status
@@ -46,10 +46,11 @@ build folder with the RTL change of de3d975 and the back-end changes up to
 3bb15bb, and a whole sign-off run with `--record` was started on its
 final database and GDS. When this was written it had passed lock,
 design, bench, coverage, size, structure, mutants, equiv, gatesim,
-crossings, grid and placement, with antenna not applicable (the kit has
-no antenna rules), and found drc and rtl open; routing, power, IR drop,
-LVS and the timing checks were still running, so there is no verdict
-yet, and the timing figures below are the flow's own.
+crossings, grid, placement and power, with antenna not applicable (the
+kit has no antenna rules), and found drc, rtl and lvs open (LVS: every
+pin on its net, the 23 shapes missing from the GDS); routing, IR drop and
+the timing checks were still running, so there is no verdict yet, and
+the timing figures below are the flow's own.
 
 - **Timing (flow's own, after the ECO and leakage recovery):** setup at SS
   misses by 11.6 ps in the solver's partial products, whose cells are all
