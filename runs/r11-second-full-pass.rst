@@ -175,7 +175,8 @@ The checks that had ended when this was written:
    check        result
    ===========  ====================================================================
    passing      lock, design, bench (13 of 13), coverage, size, structure, mutants,
-                equiv, gatesim (20 of 20), crossings, grid, placement, power
+                equiv, gatesim (20 of 20), crossings, grid, placement, power, ir,
+                corners, parasitics
    N/A          antenna (no rules in the kit), frozen, rebuilt
    drc          in 107 of 532 windows: V1.M2.EN.2 35,952, M3.S.6 3,322, M2.S.6 347,
                 V1.S.3 17, M2.S.2 1; 23 M2 shapes of the database missing from
@@ -186,7 +187,32 @@ The checks that had ended when this was written:
    lvs          6 of 7 items pass, every pin and port on its net; the 23 M2 shapes
                 missing from the GDS fail the seventh
    power        passes (its figure is written to the report at the run's end)
+   ir           passes: VDD 1.71% (12.0 mV), VSS 1.48% (10.4 mV), static, fed over
+                the M9 pin shapes; estimates, the SRAM views being typical only
+   corners      passes; parasitics passes
+   slack        setup at SS in func -11.6 ps at 1 of 35,252 endpoints; hold at FF
+                -0.47 ps at 1 endpoint in func and shift
+   electrical   14 pins over 320 ps of slew at SS in func and shift, worst 358.5 ps
    ===========  ====================================================================
+
+Worst slack by mode and corner, from the run's ``setup.rpt`` and
+``hold.rpt`` (ps):
+
+.. table:: Slack of r11 in sign-off
+
+   =====  ======  ===========  ==========
+   mode   corner  setup        hold
+   =====  ======  ===========  ==========
+   func   SS      -11.6        +9.6
+   func   TT      +160.5       +8.4
+   func   FF      +225.4       -0.47
+   shift  SS      +5,060.5     +9.6
+   shift  TT      +5,279.7     +8.4
+   shift  FF      +5,400.5     -0.47
+   =====  ======  ===========  ==========
+
+Setup TNS at SS in func is -11.6 ps (one endpoint), hold TNS at FF -0.47
+ps in each mode.
 
 The 23 missing shapes are M2 stubs 3 nm long with no extension that the
 router wrote into the DEF, for example on net ``_007102_``::

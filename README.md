@@ -24,8 +24,8 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
 | line and branch coverage | 90% | 99.6% and 98.7% | de3d975, `signoff run --only coverage,mutants` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | de3d975, `signoff run --only coverage,mutants` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func (flow's timing on its extraction); r10 met it by 1.4 ps in sign-off | 3bb15bb, r11; 75118d8, r10 |
-| hold at FF | no violation | -0.5 ps at one endpoint (flow's timing); r10 -3.5 ps in sign-off | 3bb15bb, r11; 75118d8, r10 |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func, 1 of 35,252 endpoints; met by 160.5 ps at TT and 225.4 ps at FF | 3bb15bb, r11 sign-off run |
+| hold at FF | no violation | -0.47 ps at 1 endpoint in func and shift; met by 9.6 ps at SS and 8.4 ps at TT | 3bb15bb, r11 sign-off run |
 | cells | about 50,000 planned, sign-off setting 100,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
 | scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
@@ -34,7 +34,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | 3bb15bb, r11 |
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | 3bb15bb, r11 |
 | scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
-| static IR drop | 3% per rail | VDD 1.72% (12.0 mV), VSS 1.48% (10.4 mV), at 109 mW on the workload; an estimate, the SRAM views being typical only | 75118d8, r10 |
+| static IR drop | 3% per rail | VDD 1.71% (12.0 mV), VSS 1.48% (10.4 mV) on the workload's power; an estimate, the SRAM views being typical only | 3bb15bb, r11 sign-off run |
 | DRC, LVS, antennas | clean | DRC: five rules broken in 107 of 532 windows (V1.M2.EN.2 35,952), 23 M2 shapes missing from the GDS; no antenna rules in the kit | 3bb15bb, r11 sign-off run (LVS: pins on their nets, the same 23 shapes missing) |
 
 
@@ -46,20 +46,19 @@ build folder with the RTL change of de3d975 and the back-end changes up to
 3bb15bb, and a whole sign-off run with `--record` was started on its
 final database and GDS. When this was written it had passed lock,
 design, bench, coverage, size, structure, mutants, equiv, gatesim,
-crossings, grid, placement and power, with antenna not applicable (the
-kit has no antenna rules), and found drc, rtl and lvs open (LVS: every
-pin on its net, the 23 shapes missing from the GDS); routing, IR drop and
-the timing checks were still running, so there is no verdict yet, and
-the timing figures below are the flow's own.
+crossings, grid, placement, power, IR drop, corners and parasitics, with
+antenna not applicable (the kit has no antenna rules), and found drc,
+rtl, lvs, slack and electrical open (LVS: every pin on its net, the 23
+shapes missing from the GDS); routing and clocks were still running, so
+there is no verdict yet and `runs/signoff.csv` is not written.
 
-- **Timing (flow's own, after the ECO and leakage recovery):** setup at SS
-  misses by 11.6 ps in the solver's partial products, whose cells are all
-  SLVT; hold at FF misses by 0.5 ps at one scan flop behind two RVT cells.
-  Both need new cells and wires, which the ECO, limited to flavour swaps,
-  does not make.
-- **Electrical:** 6 pins over the 320 ps slew limit at SS, by at most
-  2.9 ps (57 before the global-route margin); clock slew at TT over 60 ps at
-  18 clock pins, the reset synchronizer worst (136 ps).
+- **Timing (sign-off):** setup at SS misses by 11.6 ps at one endpoint in
+  the solver's partial products, whose cells are all SLVT; hold at FF
+  misses by 0.47 ps at one scan flop behind two RVT cells. Both need new
+  cells and wires, which the ECO, limited to flavour swaps, does not make.
+- **Electrical:** 14 pins over the 320 ps slew limit at SS in sign-off,
+  the worst at 358.5 ps; clock slew at TT over 60 ps at 18 clock pins by
+  OpenROAD's estimate, the reset synchronizer worst (136 ps).
 - **DRC:** the V1.M2.EN.2 markers come from pin accesses stacked from M1
   to M3 whose M2 pad encloses V1 by exactly 5 nm, which the deck reads as
   no end-cap. The 23 M2 shapes missing from the GDS are 3 nm stubs that
