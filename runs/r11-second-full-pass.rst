@@ -176,7 +176,7 @@ The checks that had ended when this was written:
    ===========  ====================================================================
    passing      lock, design, bench (13 of 13), coverage, size, structure, mutants,
                 equiv, gatesim (20 of 20), crossings, grid, placement, power, ir,
-                corners, parasitics
+                corners, parasitics, exceptions, constrained, sdc, macros
    N/A          antenna (no rules in the kit), frozen, rebuilt
    drc          in 107 of 532 windows: V1.M2.EN.2 35,952, M3.S.6 3,322, M2.S.6 347,
                 V1.S.3 17, M2.S.2 1; 23 M2 shapes of the database missing from
@@ -193,6 +193,8 @@ The checks that had ended when this was written:
    slack        setup at SS in func -11.6 ps at 1 of 35,252 endpoints; hold at FF
                 -0.47 ps at 1 endpoint in func and shift
    electrical   14 pins over 320 ps of slew at SS in func and shift, worst 358.5 ps
+   clocks       clock slew at TT over 60 ps at 18 of 17,167 register clock pins in
+                func and shift, worst 136.25 ps at u_reset_sync.reset_sync
    ===========  ====================================================================
 
 Worst slack by mode and corner, from the run's ``setup.rpt`` and
@@ -231,4 +233,6 @@ pad of 28 by 18 nm (504 nm2, the minimum area) at a pin access stacked
 from M1 to M3, the same pads that break V1.M2.EN.2; and 2,741 Corner
 Spacing, 39 end-of-line keep-out, 10 metal spacing and 2 end-of-line
 spacing markers. The router's own run ended with none. The check was
-still working through the strips when this was written.
+still working through the strips when this was written, the last check
+of the run before goals and record, so the run has no verdict and wrote
+no ``runs/signoff.csv``.

@@ -46,19 +46,21 @@ build folder with the RTL change of de3d975 and the back-end changes up to
 3bb15bb, and a whole sign-off run with `--record` was started on its
 final database and GDS. When this was written it had passed lock,
 design, bench, coverage, size, structure, mutants, equiv, gatesim,
-crossings, grid, placement, power, IR drop, corners and parasitics, with
-antenna not applicable (the kit has no antenna rules), and found drc,
-rtl, lvs, slack and electrical open (LVS: every pin on its net, the 23
-shapes missing from the GDS); routing and clocks were still running, so
-there is no verdict yet and `runs/signoff.csv` is not written.
+crossings, grid, placement, power, IR drop, corners, parasitics,
+exceptions, constrained, sdc and macros, with antenna not applicable (the
+kit has no antenna rules), and found drc, rtl, lvs, slack, electrical and
+clocks open (LVS: every pin on its net, the 23 shapes missing from the
+GDS; clocks: 18 of 17,167 register clock pins over 60 ps of slew at TT,
+worst 136.25 ps at the reset synchronizer); routing was still running,
+so there is no verdict yet and `runs/signoff.csv` is not written.
 
 - **Timing (sign-off):** setup at SS misses by 11.6 ps at one endpoint in
   the solver's partial products, whose cells are all SLVT; hold at FF
   misses by 0.47 ps at one scan flop behind two RVT cells. Both need new
   cells and wires, which the ECO, limited to flavour swaps, does not make.
 - **Electrical:** 14 pins over the 320 ps slew limit at SS in sign-off,
-  the worst at 358.5 ps; clock slew at TT over 60 ps at 18 clock pins by
-  OpenROAD's estimate, the reset synchronizer worst (136 ps).
+  the worst at 358.5 ps; clock slew at TT over 60 ps at 18 register clock
+  pins, the reset synchronizer worst (136.25 ps).
 - **DRC:** the V1.M2.EN.2 markers come from pin accesses stacked from M1
   to M3 whose M2 pad encloses V1 by exactly 5 nm, which the deck reads as
   no end-cap. The 23 M2 shapes missing from the GDS are 3 nm stubs that
