@@ -20,7 +20,7 @@ reached. Records of the runs that decided something are beside this file.
    r08   0019908   placed GDS, DRC   \-           \-          \-    \-        12,750  \-           ``r08-grid-vias``
    r09   0019908   global route      -64.19       -8,022      -50   0         \-   28,518       ``r09-global-route-trial``
    r10   75118d8   sign-off run      +1.4         \-          -3.5  0         0         28,745       ``r10-first-full-pass``
-   r11   3bb15bb   sign-off run      -11.6        \-          -0.5  0         0         28,841       ``r11-second-full-pass``
+   r11   3bb15bb   sign-off run      -11.6        -11.6       -0.5  0         0         28,841       ``r11-second-full-pass``
    ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -34,12 +34,15 @@ Run r10 ran the scripts of 0019908 to the detailed route and those of
 timing is sign-off's (setup at SS and hold at FF in func) and its DRC
 column the router's count; the deck's findings are in its record.
 
-Run r11 ran every stage from synthesis, with the scripts of 3bb15bb. Its
-WNS and hold are
-the flow's own timing after leakage recovery (setup at SS, hold at FF in
-``func``); sign-off's figures are in its record.
+Run r11 ran every stage from synthesis, with the scripts of 3bb15bb, and
+was judged by a whole sign-off run that had not ended (routing still
+being checked) when the session did. Its timing is sign-off's (setup at
+SS in func, -11.6 ps at one endpoint; hold at FF -0.47 ps, shown rounded)
+and its DRC column the router's count; the deck's findings, the probes of
+the four-state check, the trial synthesis for the RTL proof and the DRC
+window are in its record.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
-r04's tree. The layout picture ``layout.png`` is the placed database of r03, drawn by
-``make picture`` (``scripts/layout_png.py``).
+r04's tree. The layout picture ``layout.png`` is the final database of
+r11, drawn by ``scripts/layout_png.py`` from ``build/mud/final.def``.

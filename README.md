@@ -21,21 +21,26 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 |---|---|---|---|
 | bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass on the RTL (13 of 13 items) | 3bb15bb, r11 sign-off run |
 | gate simulation | bench on the final netlist | 20 of 20 runs pass, from random starts and all ones; equivalence to the synthesized netlist proved | 3bb15bb, r11 sign-off run |
-| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 | f43a99a, bench `case=workload` |
+| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | 3bb15bb, r11 sign-off run |
 | line and branch coverage | 90% | 99.6% and 98.7% | de3d975, `signoff run --only coverage,mutants` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | de3d975, `signoff run --only coverage,mutants` |
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func, 1 of 35,252 endpoints; met by 160.5 ps at TT and 225.4 ps at FF | 3bb15bb, r11 sign-off run |
 | hold at FF | no violation | -0.47 ps at 1 endpoint in func and shift; met by 9.6 ps at SS and 8.4 ps at TT | 3bb15bb, r11 sign-off run |
 | cells | about 50,000 planned, sign-off setting 100,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
-| outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% | f752268, r02 |
-| scan | 20 balanced chains | 20 chains of 859 or 860 flops | f752268, r03 |
+| outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% at the floorplan, 53% placed, 58% after global route | f752268, r02; 3bb15bb, r11 |
+| scan | 20 balanced chains | 20 chains of 858 or 859 flops, all 17,167 flops on a chain (`make check-floorplan`) | 3bb15bb, r11 |
 | skew and insertion delay | 80 ps and 350 ps | registers 95.4 ps, insertion 416.1 ps; SRAMs 80 ps ahead, one of ten 10.1 ps off (`make check-clock`) | 3bb15bb, r11 |
 | routing congestion | no overflow | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations | 3bb15bb, r11 |
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | 3bb15bb, r11 |
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps | 3bb15bb, r11 |
-| scan shift | every chain | 20 chains of the final netlist shift (`make scan-shift`) | 75118d8, r10 |
+| scan shift | every chain | 20 chains of the final netlist shift, 923 cycles (`make scan-shift`) | 3bb15bb, r11 |
 | static IR drop | 3% per rail | VDD 1.71% (12.0 mV), VSS 1.48% (10.4 mV) on the workload's power; an estimate, the SRAM views being typical only | 3bb15bb, r11 sign-off run |
 | DRC, LVS, antennas | clean | DRC: five rules broken in 107 of 532 windows (V1.M2.EN.2 35,952), 23 M2 shapes missing from the GDS; no antenna rules in the kit | 3bb15bb, r11 sign-off run (LVS: pins on their nets, the same 23 shapes missing) |
+| RTL proof | final netlist equal to the RTL | fails: 6,658 of 17,640 registers differ or have no partner | 3bb15bb, r11 sign-off run |
+| four-state check | no control output unknown after reset | `reset` passes; `malformed`, `noise_change`, `short_groups` fail when the first result drains (`make xcheck`) | cbe55cd, synthesized netlist of r11 |
+| clock slew | 60 ps at TT | 18 of 17,167 register clock pins over, worst 136.25 ps | 3bb15bb, r11 sign-off run |
+| slew | 320 ps at SS | 14 pins over, worst 358.5 ps | 3bb15bb, r11 sign-off run |
+| CI | passes from a fresh clone | 6 of 6 steps, 2,801 s with 4 threads | de3d975, `.ci/run` |
 
 
 ## Status
@@ -74,14 +79,22 @@ so there is no verdict yet and `runs/signoff.csv` is not written.
 - **Four-state check:** the case `reset` passes; three cases fail once the
   first result drains, from four-state pessimism at one egress counter.
 
+Closed, with the figures above: bit-exact LLRs and throughput on the
+bench, coverage and mutants, gate simulation and equivalence of the final
+netlist, structure and clock-domain crossings, scan chains and scan shift,
+placement, macros, power grid connectivity, IR drop, power, the
+constraints' checks (sdc, constrained, exceptions, corners, parasitics),
+routing congestion, the Vt mix, and CI.
+
 Open, each a row of `signoff/pending` with its figure and cause: the RTL
 proof, routing markers, DRC, LVS, slack, clock slew, electrical, register
 skew, insertion delay, the clock trunk's layers, the plan's M8 and M9 grid
 and the four-state check.
 
-The synthesized design is three times the planned 50,000 cells. Its 149,567
-logic cells stand just below the sign-off size bar of 150,000, and the
-outline was sized from this synthesis, so the die is 278.64 x 185.76 um and
+The synthesized design is three times the planned 50,000 cells. At the
+first full-size synthesis its 149,567 logic cells stood just below the
+sign-off size bar of 150,000 (r02; r11's netlist of 152,639 cells passes
+the size check), and the outline was sized from that synthesis, so the die is 278.64 x 185.76 um and
 not the planned 190 x 127 um (`runs/r02-first-placement.rst`).
 
 The RTL was frozen at commit 979f5fb. It has changed once since, at
