@@ -29,7 +29,7 @@ $(BUILD)/8_route.sha256: $(BUILD)/7_grt.odb $(BACKEND_TCL) flow/drt.tcl FORCE
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/drt.tcl,8_route)
 
-$(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl constraints/func.sdc FORCE
+$(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef &: $(BUILD)/9_eco.sha256
 	$(call run,openroad -no_init -exit flow/eco.tcl,9_eco)

@@ -7,15 +7,15 @@ read_constraints constraints/func.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# extracted parasitics, one set for both corners since the kit has one
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
+# extracted parasitics, one set for both corners since the kit has one,
+# from a session of its own (flow/extract.tcl), which keeps the router's
+# patches in this stage's database
+proc extract {db spef} {
+    exec env DB=$db SPEF=$spef openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
     read_spef -corner ss $spef
     read_spef -corner ff $spef
 }
-extract $build_dir/8_route.spef
+extract $build_dir/8_route.odb $build_dir/8_route.spef
 
 proc worst_slack {side} {
     set worst 1e30
