@@ -21,6 +21,7 @@ reached. Records of the runs that decided something are beside this file.
    r09   0019908   global route      -64.19       -8,022      -50   0         \-   28,518       ``r09-global-route-trial``
    r10   75118d8   sign-off run      +1.4         \-          -3.5  0         0         28,745       ``r10-first-full-pass``
    r11   3bb15bb   sign-off run      -11.6        -11.6       -0.5  0         0         28,841       ``r11-second-full-pass``
+   r12   83111d3   sign-off run      -11.6        -11.6       -0.5  0         0         28,841       ``r12-router-patches``
    ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -42,7 +43,15 @@ and its DRC column the router's count; the deck's findings, the probes of
 the four-state check, the trial synthesis for the RTL proof and the DRC
 window are in its record.
 
+Run r12 ran the ECO, leakage and final stages on r11's routed database
+with the flow of bc4612a (router patches kept, short M2 stubs streamed)
+and the pending list of 83111d3, and was judged by a whole sign-off run
+that ended SIGNOFF OPEN, with routing, drc and lvs passing; its figures
+are in ``signoff.csv``. Its DRC column is the router's count, and the
+deck found no judged marker. The routed ECO trial of ``flow/reroute.tcl``
+on its leakage database did not finish and made no run of its own.
+
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
 r04's tree. The layout picture ``layout.png`` is the final database of
-r11, drawn by ``scripts/layout_png.py`` from ``build/mud/final.def``.
+r12, drawn by ``scripts/layout_png.py`` from ``build/mud/final.def``.
