@@ -159,7 +159,8 @@ tiles' edges.
 The project's own checks on r12's final database after ``make views``:
 ``make check-clock`` gives the figures of r11 (register skew 95.4 ps,
 insertion 416.1 ps, ``g_lane[1].u_lane.u_chan.ram`` at 285.2 ps against
-295.3 ps) and fails, as listed in ``signoff/pending``.
+295.3 ps) and fails, as listed in ``signoff/pending``; ``make scan-shift``
+passes (``PASS all 20 chains shift, 923 cycles``).
 
 Routed ECO trial
 ----------------
@@ -167,7 +168,7 @@ Routed ECO trial
 ``flow/reroute.tcl`` (not in the stage chain) repairs the last misses
 with new and resized cells on ``10_leakage.odb``, places them among the
 fixed cells and routes their nets again. It was run as a trial in a
-scratch folder beside the sign-off run, three times:
+scratch folder beside the sign-off run, four times:
 
 - Repair, the same in each: slew and capacitance with 15% in hand (69
   buffers in 43 nets, 3 cells resized), setup with 3 ps (63 cells resized,
@@ -183,10 +184,13 @@ scratch folder beside the sign-off run, three times:
   on the scan enable, a net that the ECO does not touch.
 - The second stopped on a script error (a variable left unsubstituted in
   the router's command), fixed in the script.
-- The third met DRT-1231 at the same pin, and was stopped by the memory
+- The third was stopped by hand 35 minutes into the router's pin access,
+  to leave the machine to the sign-off run, whose pace it turned out not
+  to set (one sign-off job ran at a time then, with or without it).
+- The fourth met DRT-1231 at the same pin, and was stopped by the memory
   guard of the trial (5 GB left while the sign-off run went on) before
   the retry that the script now makes (the pin's net loses its wires and
-  the route starts again). Its pin access took about 45 minutes with 8
-  threads and 25 GB.
+  the route starts again). Its pin access took about 30 minutes with 8
+  threads, and the router held 25 GB.
 
 No routed ECO database exists yet, and none of its figures is a result.

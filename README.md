@@ -33,7 +33,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | routing | no overflow, no violation | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations (3bb15bb, r11); sign-off's routing check passes, 952,752 um of signal wire | 83111d3, r12 sign-off run |
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | bc4612a, r12 |
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps (estimates: the SRAM views are typical only) | bc4612a, r12 |
-| scan shift | every chain | 20 chains of the final netlist shift, 923 cycles (`make scan-shift`) | 3bb15bb, r11 |
+| scan shift | every chain | 20 chains of the final netlist shift, 923 cycles (`make scan-shift`) | bc4612a, r12 |
 | static IR drop | 3% per rail | VDD 1.71% (12.0 mV), VSS 1.48% (10.4 mV) on the workload's power; an estimate, the SRAM views being typical only | 83111d3, r12 sign-off run |
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items; the kit deck on 107 of 532 windows, the GDS holding every shape of the database); LVS passes (7 of 7 items: every pin and port on its net, traced through metal and vias, since the kit has no LVS deck); no antenna rules in the kit | 83111d3, r12 sign-off run |
 | RTL proof | final netlist equal to the RTL | fails: 6,658 of 17,640 registers differ or have no partner | 83111d3, r12 sign-off run |
