@@ -170,7 +170,11 @@ for {set attempt 1} {1} {incr attempt} {
         error "reroute: detailed routing stopped in attempt $attempt: $message"
     }
     foreach {- name} $pins {
-        set iterm [$block findITerm [string map {\\ ""} $name]]
+        # the database's names keep the escapes that the log shows
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ ""} $name]]
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "reroute: no net on the pin $name of DRT-1231"
         }

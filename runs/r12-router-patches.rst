@@ -168,7 +168,7 @@ Routed ECO trial
 ``flow/reroute.tcl`` (not in the stage chain) repairs the last misses
 with new and resized cells on ``10_leakage.odb``, places them among the
 fixed cells and routes their nets again. It was run as a trial in a
-scratch folder beside the sign-off run, four times:
+scratch folder, four times beside the sign-off run and again after it:
 
 - Repair, the same in each: slew and capacitance with 15% in hand (69
   buffers in 43 nets, 3 cells resized), setup with 3 ps (63 cells resized,
@@ -192,5 +192,10 @@ scratch folder beside the sign-off run, four times:
   the retry that the script now makes (the pin's net loses its wires and
   the route starts again). Its pin access took about 30 minutes with 8
   threads, and the router held 25 GB.
+
+- The fifth, after the sign-off run, with 12 threads (pin access 20
+  minutes), met DRT-1231 at the same pin again, and the retry stopped on
+  the script: it looked the pin up with the log's escapes removed, while
+  the database's names keep them. Fixed in the script.
 
 No routed ECO database exists yet, and none of its figures is a result.
