@@ -198,4 +198,14 @@ scratch folder, four times beside the sign-off run and again after it:
   the script: it looked the pin up with the log's escapes removed, while
   the database's names keep them. Fixed in the script.
 
+- The sixth, with the fix and 14 threads: the first attempt met DRT-1231
+  at the same pin after 20 minutes of pin access; the retry, with that
+  pin's net (``net1718``, the scan enable) stripped of its wires, passed it
+  and met DRT-1231 30% into its first pass at another scan-enable pin,
+  ``g_lane[2].u_lane.partial_high_q[0][40]/SE``, with 658 markers at that
+  point. It was still running when this was written. Both pins are the SE
+  pin of a scan flop on the scan-enable tree, which the ECO does not
+  touch; whether neighbouring new cells take their access points was not
+  checked.
+
 No routed ECO database exists yet, and none of its figures is a result.
