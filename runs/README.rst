@@ -7,22 +7,23 @@ reached. Records of the runs that decided something are beside this file.
 
 .. table:: Runs
 
-   ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
-   run   commit    stage reached     WNS (ps)     TNS (ps)    hold  overflow  DRC  area (um2)   record
-   ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
-   r01   979f5fb   RTL and mutants   \-           \-          \-    \-        \-   \-           ``r01-yosys-part-select``
-   r02   f752268   placement         -245.45      -31,068     \-    \-        \-   26,766       ``r02-first-placement``
-   r03   f752268   placement         -0.85        -0.85       \-    \-        \-   26,771       ``r02-first-placement``
-   r04   e84b604   clock tree        -10.77       -16         -92   \-        \-   28,641       ``r04-clock-tree-trial``
-   r05   e84b604   clock tree        -10.86       -16         -81   \-        \-   28,638       ``r04-clock-tree-trial``
-   r06   e84b604   global route      -80.05       -6,778      -85   0         \-   28,641       ``r04-clock-tree-trial``
-   r07   0019908   clock tree        -11.96       -18         -44   \-        \-   28,518       ``r07-sram-clock-advance``
-   r08   0019908   placed GDS, DRC   \-           \-          \-    \-        12,750  \-           ``r08-grid-vias``
-   r09   0019908   global route      -64.19       -8,022      -50   0         \-   28,518       ``r09-global-route-trial``
-   r10   75118d8   sign-off run      +1.4         \-          -3.5  0         0         28,745       ``r10-first-full-pass``
-   r11   3bb15bb   sign-off run      -11.6        -11.6       -0.5  0         0         28,841       ``r11-second-full-pass``
-   r12   83111d3   sign-off run      -11.6        -11.6       -0.5  0         0         28,841       ``r12-router-patches``
-   ====  ========  ================  ===========  ==========  ====  ========  ===  ===========  ==========================
+   ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
+   run  commit   stage reached    WNS (ps)  TNS (ps)  hold  overflow  DRC     area (um2)  record
+   ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
+   r01  979f5fb  RTL and mutants  \-        \-        \-    \-        \-      \-          ``r01-yosys-part-select``
+   r02  f752268  placement        -245.45   -31,068   \-    \-        \-      26,766      ``r02-first-placement``
+   r03  f752268  placement        -0.85     -0.85     \-    \-        \-      26,771      ``r02-first-placement``
+   r04  e84b604  clock tree       -10.77    -16       -92   \-        \-      28,641      ``r04-clock-tree-trial``
+   r05  e84b604  clock tree       -10.86    -16       -81   \-        \-      28,638      ``r04-clock-tree-trial``
+   r06  e84b604  global route     -80.05    -6,778    -85   0         \-      28,641      ``r04-clock-tree-trial``
+   r07  0019908  clock tree       -11.96    -18       -44   \-        \-      28,518      ``r07-sram-clock-advance``
+   r08  0019908  placed GDS, DRC  \-        \-        \-    \-        12,750  \-          ``r08-grid-vias``
+   r09  0019908  global route     -64.19    -8,022    -50   0         \-      28,518      ``r09-global-route-trial``
+   r10  75118d8  sign-off run     +1.4      \-        -3.5  0         0       28,745      ``r10-first-full-pass``
+   r11  3bb15bb  sign-off run     -11.6     -11.6     -0.5  0         0       28,841      ``r11-second-full-pass``
+   r12  83111d3  sign-off run     -11.6     -11.6     -0.5  0         0       28,841      ``r12-router-patches``
+   r13  a015fa5  ECO repair       \-        \-        \-    \-        \-      \-          ``r12-router-patches``
+   ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
 fc7a6fe and 0019908, which lands what they decided: r07 on this session's
@@ -48,8 +49,18 @@ with the flow of bc4612a (router patches kept, short M2 stubs streamed)
 and the pending list of 83111d3, and was judged by a whole sign-off run
 that ended SIGNOFF OPEN, with routing, drc and lvs passing; its figures
 are in ``signoff.csv``. Its DRC column is the router's count, and the
-deck found no judged marker. The routed ECO trial of ``flow/reroute.tcl``
-on its leakage database did not finish and made no run of its own.
+deck found no judged marker.
+
+Run r13 stands for the six trials of the routed ECO, ``flow/reroute.tcl``,
+on r12's leakage database in a scratch folder. The last two ran the
+script of 7c4e4e5 and a015fa5; the first four ran working copies from
+before 7c4e4e5 that lacked only the fixes its record lists. Each repaired setup, hold and slew with new and
+resized cells (on the flow's extraction and estimates for the new nets:
+setup +3.0 ps, hold +3.3 ps), but none finished its detailed route, three
+of them stopping with DRT-1231 on the SE pin of an untouched scan flop, so
+the row has no routed figure. They decided that the ECO needs the cause of
+those lost access points found before it joins the stage chain; they are
+recorded in ``r12-router-patches`` under "Routed ECO trial".
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

@@ -165,6 +165,7 @@ passes (``PASS all 20 chains shift, 923 cycles``).
 Routed ECO trial
 ----------------
 
+These trials are run r13 in ``runs/README.rst``.
 ``flow/reroute.tcl`` (not in the stage chain) repairs the last misses
 with new and resized cells on ``10_leakage.odb``, places them among the
 fixed cells and routes their nets again. It was run as a trial in a

@@ -41,7 +41,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | clock slew | 60 ps at TT | 18 of 17,167 register clock pins over, worst 136.25 ps | 83111d3, r12 sign-off run |
 | slew | 320 ps at SS | 14 pins over, worst 358.5 ps | 83111d3, r12 sign-off run |
 | power | reported | 108.4 mW at TT on the workload, 63.7 of it in the SRAMs (estimate: typical-only SRAM views) | 83111d3, r12 sign-off run |
-| CI | passes from a fresh clone | 6 of 6 steps, 2,801 s with 4 threads | de3d975, `.ci/run` |
+| CI | passes from a fresh clone | 6 of 6 steps, 2,801 s with 4 threads (the landing of d244f04 then passed in 2,835 s) | de3d975, `.ci/run` |
 
 
 ## Status
@@ -69,9 +69,12 @@ lvs pass.
   level).
 - **Routed ECO:** `flow/reroute.tcl`, not yet in the stage chain, repairs
   these with new cells (on the flow's extraction: setup +3.0 ps, hold
-  +3.3 ps, 8 clock buffers for 41 slow clock pins), but its detailed
-  route stopped twice with DRT-1231 on an untouched scan-enable pin; it has
-  not produced a database.
+  +3.3 ps, 8 clock buffers for 41 slow clock pins; these are estimates
+  before routing, not results), but in three of six trials (r13 in
+  `runs/README.rst`) its detailed route stopped with DRT-1231 on the SE
+  pin of a scan flop that the ECO does not touch; the retry, which routes
+  that pin's net again, passed the first such pin and stopped at another.
+  It has not produced a database.
 - **RTL proof:** the proof of the netlist against the RTL fails already
   on the synthesized netlist, with thousands of registers unmatched or
   differing; cause not found.
