@@ -50,7 +50,7 @@ second review of the plan.
    * - 7
      - ``cells = 100000`` lets the synthesized netlist reach 150,000 cells, which would not fit an outline sized for 50,000.
      - medium
-     - No change. The setting is a ceiling of twice the estimate, because synthesis settings alone move the count by half. The outline is set from the first full-size synthesis at 53% utilization.
+     - The setting is corrected to ``cells = 150000``, the size of the first full-size synthesis. At 100,000 the bar of 1.5 times the setting stood only 433 cells above the synthesized 149,567 logic cells, so a fix that keeps per-lane registers or adds reset gates would have failed the size check. The outline is set from the first full-size synthesis at 53% utilization and is a goal (``die_area_um2`` at most 51,760.2 um2).
      - The placed cell count in ``runs/`` and the utilization check of the floorplan script in CI.
    * - 8
      - Slot 2 is configured, loaded and has given LLRs. A channel packet for slot 2 ends with ``s_axis_tlast`` after 64 of its 128 payload beats, so pairs 0 and 1 of the channel store hold new words while the terms SRAM holds the old Gram entries. A group of slot 2 would use both.

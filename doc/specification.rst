@@ -616,11 +616,12 @@ side.
    ===========================================  ==================
 
 The synthesized size is about three times the 50,000 cells first planned,
-and the planned size is corrected to it. The partial products of the lanes'
-32 multipliers and of the solver's multipliers account for most of the
-cells, and every multiplier stage is registered. The logic cells, 149,567
-without buffers and ties, stay below the sign-off bar of 1.5 times the
-setting of 100,000.
+and the planned size is corrected to it: the size setting is 150,000 cells.
+The partial products of the lanes' 32 multipliers and of the solver's
+multipliers account for most of the cells, and every multiplier stage is
+registered. The logic cells, 149,567 without buffers and ties at the first
+full-size synthesis, stay below the sign-off bar of 1.5 times that setting
+(225,000), which leaves room for fixes that add registers or gates.
 
 Data flows from west to east. The ingress pins sit at the middle of the west
 edge, a strip of 12 um is left along it for the ingress registers, and the

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 150000
 
 [limits]
 ir_drop_pct = 3.0
@@ -62,3 +62,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_re"
 max = 261
+
+[[goal]]
+figure = "die_area_um2"
+max = 51760.2

@@ -26,7 +26,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | de3d975, `signoff run --only coverage,mutants` |
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func, 1 of 35,252 endpoints | 83111d3, r12 sign-off run |
 | hold at FF | no violation | -0.47 ps at 1 endpoint in func and shift | 83111d3, r12 sign-off run |
-| cells | about 50,000 planned, sign-off setting 100,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
+| cells | about 50,000 planned, sign-off setting 150,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
 | outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% at the floorplan, 53% placed, 58% after global route | f752268, r02; 3bb15bb, r11 |
 | scan | 20 balanced chains | 20 chains of 858 or 859 flops, all 17,167 flops on a chain (`make check-floorplan`) | 3bb15bb, r11 |
 | skew and insertion delay | 80 ps and 350 ps | registers 95.4 ps, insertion 416.1 ps; SRAMs 80 ps ahead, one of ten 10.1 ps off (`make check-clock`) | bc4612a, r12 (r11's tree) |
