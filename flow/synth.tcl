@@ -23,7 +23,31 @@ hierarchy -check -top $design
 # transition logic, which a four-state simulation of the netlist cannot
 # resolve from an unknown start (make xcheck: the term unit's operation
 # register stayed unknown through reset).
-synth -top $design -flatten -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
+set synth_args [list -top $design -flatten -booth -noabc -nofsm]
+
+# Every lane keeps its own registers, so that no flop drives lanes placed in
+# separate quadrants. memory_map makes the flops of a register array without
+# the RTL's keep, and flat synthesis had merged the deltas of lanes 0, 2 and 3
+# into those of lane 1, so the lanes' flops are marked again after it. Resets
+# and enables are folded in before the first merge, because opt_dff leaves a
+# kept register's reset in its logic once the lanes' equal muxes are shared.
+set lane_registers [list {t:$*dff*} $design/*.u_lane.* %i]
+opt_expr
+opt_clean
+opt_dff {*}$lane_registers
+setattr -set keep 1 {*}$lane_registers
+synth {*}$synth_args -run :fine
+opt -fast -full
+memory_map
+setattr -set keep 1 {*}$lane_registers
+synth {*}$synth_args -extra-map +/choices/kogge-stone.v -run fine:
+
+# Every gate that carries a synchronous reset, at a flop input or in a
+# clock gate's enable, is mapped apart from the rest of the logic. Mapped
+# with it, ABC folded the reset into reconvergent terms of the flop's own
+# output, AOI21(q, 1, NOR2(q, 0)) in the egress, which a four-state
+# simulation of the netlist cannot resolve from an unknown start.
+select -set logic_before_reset_split t:*
 
 # clockgate leaves out a register whose reset acts regardless of its enable
 # ($_SDFFE_). Its reset is folded into the enable instead, so that the gate
@@ -38,6 +62,10 @@ clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gat
 # register names for equivalence
 yosys rename -wire {t:$_*DFF*}
 opt -purge
+
+# reset gates
+dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x
+select -set reset_gates {t:$_*_} {t:$_*DFF*_} %d @logic_before_reset_split %d
 
 # flops and logic
 set seq_lib [lsearch -inline $ss_libs *SEQ_[lindex $flavours 0]_*]
@@ -56,7 +84,10 @@ set lib_args {}
 foreach lib $ss_libs {
     lappend lib_args -liberty $lib
 }
-abc -script flow/abc.script {*}$lib_args {*}$dont_use_args -D $clock_period -constr $build_dir/abc.constr
+# logic, then the reset gates on their own
+set abc_args [list -script flow/abc.script {*}$lib_args {*}$dont_use_args -D $clock_period -constr $build_dir/abc.constr]
+abc {*}$abc_args {t:*} @reset_gates %d
+abc {*}$abc_args @reset_gates
 
 setundef -zero
 splitnets
