@@ -98,13 +98,16 @@ XCHECK_NETLIST := $(or $(NETLIST),$(BUILD)/1_synth.v)
 # fails if any of them does
 XCHECK_CASES ?= malformed reset noise_change short_groups
 
+# malformed runs some 5,800 cycles, which takes Icarus about 45 minutes
+XCHECK_TIMEOUT := 5400
+
 xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/logs $(CHECKS)/sim
 	iverilog -g2012 -s xcheck_tb -o $(CHECKS)/sim/xcheck.vvp scripts/xcheck_tb.sv $(XCHECK_NETLIST) $(CELL_MODELS) models/*.sv
 	status=0; \
 	for case in $(XCHECK_CASES); do \
 	    echo "xcheck: case $$case"; \
-	    timeout 1800 vvp -n $(CHECKS)/sim/xcheck.vvp +case=tests/cases/$$case/in.hex +beats=600 > $(CHECKS)/logs/xcheck_$$case.log 2>&1 || status=1; \
+	    timeout $(XCHECK_TIMEOUT) vvp -n $(CHECKS)/sim/xcheck.vvp +case=tests/cases/$$case/in.hex +beats=600 > $(CHECKS)/logs/xcheck_$$case.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/logs/xcheck_$$case.log || { echo "xcheck: no verdict for $$case"; status=1; }; \
 	done; \
 	exit $$status

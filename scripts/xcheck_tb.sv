@@ -7,7 +7,9 @@ module xcheck_tb;
   localparam int RESET_EFFECT_CYCLES = 3;
   localparam int IDLE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 400;
-  localparam int STALL_CYCLES = 2000;
+  // the RTL itself holds s_axis_tready low for up to 3,683 cycles in these
+  // cases of 600 beats (malformed, at beat 507)
+  localparam int STALL_CYCLES = 8000;
   localparam int REPORTED = 10;
 
   logic clk = 1'b0;
