@@ -8,28 +8,32 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2 and straps on M9, which are the pins. The rails reach
-# M9 through via stacks a few cuts wide, so that M3 to M7 stay open for
-# signals. At the default pitch the V6 cuts of a stack stand 34 nm apart,
-# and the deck wants 45 (V6.S.1-2-3).
+# rails on M1 and M2, and one mesh of horizontal M8 and vertical M9 straps
+# over the whole core, the M9 straps being the pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch_vertical -offset 1.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 1.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch "$stack_cut_pitch $stack_cut_pitch"
 
-# each SRAM's M4 supply stripes join M9 through M5 and M8 straps. The cut
-# pitches keep the V5 to V8 arrays apart by the deck's spacing. A full
-# array under an M8 strap leaves M6 pads 0.76 um tall, over the 0.64 um
-# that M6 allows (M6.W.2), so the arrays take two rows.
+# Each M8 strap runs between two rails, clear of the stacks on either
+# side, and joins the rails only through M9. An M8 strap over a rail
+# would block the stacks of the rails that it covers. The stacks stay a
+# few cuts wide to keep M3 to M7 open for signals, and their cut pitch
+# keeps the V6 cuts 45 nm apart (V6.S.1-2-3).
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch "$stack_cut_pitch $stack_cut_pitch"
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+# each SRAM's M4 supply stripes join the core's M8 straps through M5
+# straps. The arrays take at most two rows, since a full array under a
+# wide M8 strap left M6 pads taller than the 0.64 um that M6 allows
+# (M6.W.2).
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
     -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset 0.5
-add_pdn_stripe -grid sram -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch_horizontal -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

@@ -20,8 +20,11 @@ set tap_distance 25
 set rail_width 0.018
 set strap_width 0.8
 set strap_spacing 0.5
-set strap_pitch_vertical 2.6
-set strap_pitch_horizontal 5.2
+set strap_pitch 2.6
+set mesh_width 0.144
+set mesh_spacing 0.396
+set mesh_pitch 2.7
+set mesh_offset 0.675
 set stack_columns 2
 set stack_cut_pitch 0.114
 set macro_strap_width 0.12
