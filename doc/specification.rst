@@ -674,12 +674,33 @@ but lets repair buffers in.
 Pins on the west and east edges are on M4, those on the south edge on M5,
 0.48 um apart at least.
 
-The power grid has M1 and M2 rails on every row and vertical M9 straps
-0.8 um wide, VDD and VSS alternating every 1.3 um, which are the block's
-supply pins. Each rail reaches every M9 strap of its net that crosses it
-through a via stack at most two cuts wide, so that M3 to M7 stay free for
-signals. Over each SRAM, M5 straps join its M4 supply stripes to horizontal
-M8 straps, which join the M9 straps. Signals use M2 to M7.
+The power grid has M1 and M2 rails on every row and one mesh of horizontal
+M8 and vertical M9 straps over the whole core, SRAMs included. The M9
+straps are the block's supply pins. Signals use M2 to M7, and M8 and M9
+carry the supplies only.
+
+.. table:: Power grid
+
+   ==============  ==========  ==========  =====================  ==============
+   shapes          direction   width (um)  VDD to VSS, edge (um)  pitch (um)
+   ==============  ==========  ==========  =====================  ==============
+   M1, M2 rails    horizontal  0.018       one row                0.54
+   M8 straps       horizontal  0.144       0.396                  2.7
+   M9 straps       vertical    0.8         0.5                    2.6
+   M5 over SRAMs   vertical    0.12        0.96                   2.16
+   ==============  ==========  ==========  =====================  ==============
+
+Each rail reaches every M9 strap of its net that crosses it through a via
+stack from M2 to M9, at most two cuts wide at a cut pitch of 0.114 um, so
+that M3 to M7 stay free for signals. The M8 straps join the rails through
+M9 only. Each runs midway between two rails, where a width of 0.144 um
+leaves 0.043 um to the 0.04 um tall M8 pads of the stacks on either side,
+above the 0.04 um spacing that M8 needs. A wider strap would cover rails
+and block their stacks. Every crossing of an M8 and an M9 strap of one net
+carries a via array at a cut pitch of 0.114 um. Over each SRAM, the M5
+straps join its M4 supply stripes to the M8 straps of the mesh, through
+arrays of at most two rows at a cut pitch of 0.078 um, which keep the V6
+cuts 45 nm apart and the M6 pads below the 0.64 um that M6 allows.
 
 The chains are stitched after global placement. The flops are sorted by x
 and cut into 20 vertical strips of equal count, to within one flop. Chain
