@@ -20,9 +20,8 @@ ci-signoff:
 ci-early: $(BUILD)/5_place.odb
 	signoff run signoff/mud.toml --early $(BUILD)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# the README's picture of the placed layout
+# the README's picture of the final layout
 .PHONY: picture
-picture: $(BUILD)/5_place.odb
-	echo 'read_db $(BUILD)/5_place.odb; write_def $(BUILD)/5_place.def' > $(BUILD)/picture.tcl
-	openroad -no_init -exit $(BUILD)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	klayout -zz -r scripts/layout_png.py -rd layout=$(BUILD)/5_place.def -rd png=runs/layout.png >> $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/logs
+	klayout -zz -r scripts/layout_png.py -rd layout=$(BUILD)/final.def -rd png=runs/layout.png > $(BUILD)/logs/picture.log 2>&1
