@@ -67,3 +67,8 @@ second review of the plan.
      - low
      - No change. The interface gives the reset defaults, noise field 0 and QPSK for every user, and the specification gives the terms for a zero noise field (``R = 65535``, and ``gn`` clamped to 1 where it is not positive).
      - Bench run ``case=noise_change``: one group of slot 6 on the reset defaults before its configuration, bit-exact to the model, with QPSK on every beat.
+   * - 11
+     - Slot 3 carries an unused layer: user 5's channel column is all zero, and the slot's noise field is 0. In pair 2 (users 4 and 5), ``g22 = g12 = 0`` and ``sr = 0``, so ``A11 = 0``, ``B = 0`` and ``gn = 0``. The reciprocal ``m`` would divide by zero, as would ``R`` for every user of the slot and ``F`` for user 5.
+     - none
+     - No change. The second review worked this case through the plan, which already covers it: ``gn`` is clamped to 1 where it is not positive, ``R = 65535`` where ``sr = 0`` and ``F = 65535`` where ``g_uu = 0``, so both users of the pair get a zero estimate and every LLR is defined.
+     - Bench run ``case=extremes``: slot 3 with user 5's column zero, a group of tags 20 and 21 on noise field 0 and one of tags 22 and 23 after a configuration with a nonzero noise field, bit-exact to the model. The same case runs slots 7, 2, 6 and 5 on noise field 0 with full-scale, equal or weak channels, and slot 0 on weak channels with noise field 1 and then 0.
