@@ -1,5 +1,5 @@
 BACKEND_TCL := $(STAGE_TCL) flow/backend_settings.tcl
-VIEWS := $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_ss.lib
+VIEWS := $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final_func.sdc $(BUILD)/final_shift.sdc $(BUILD)/final_ss.lib $(BUILD)/final_vt.rpt
 
 .PHONY: cts grt route eco leakage final views check-clock check-vt scan-shift xcheck
 cts: $(BUILD)/6_cts.odb
@@ -8,7 +8,7 @@ route: $(BUILD)/8_route.odb
 eco: $(BUILD)/9_eco.odb
 leakage: $(BUILD)/10_leakage.odb
 final: $(BUILD)/final.gds
-views: $(VIEWS) $(BUILD)/final_ff.lib
+views: $(BUILD)/final.gds $(VIEWS) $(BUILD)/final_ff.lib
 
 $(BUILD)/6_cts.sha256: $(BUILD)/5_place.odb $(BACKEND_TCL) flow/cts.tcl constraints/func.sdc FORCE
 	$(stamp)
@@ -47,13 +47,17 @@ $(BUILD)/final.sha256: $(BUILD)/10_leakage.odb flow/kit.tcl flow/settings.tcl fl
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.sha256
 	$(call run,openroad -no_init -exit flow/final.tcl,final)
 
-# one session a corner; the slow one also writes the corner-free views
-$(BUILD)/views.sha256: $(BUILD)/final.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/views.tcl constraints/func.sdc FORCE
+# One session a corner; the slow one also writes the corner-free views.
+# The views name the run that made them, so the committed copies in views/
+# say which database they describe: set VIEW_RUN for a new run.
+VIEW_RUN ?= r12
+$(BUILD)/views.sha256: private STAMP_EXTRA = view run $(VIEW_RUN)
+$(BUILD)/views.sha256: $(BUILD)/final.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 $(VIEWS) &: $(BUILD)/views.sha256
-	$(call run,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl,views_ss)
+	$(call run,VIEW_CORNER=ss VIEW_RUN=$(VIEW_RUN) openroad -no_init -exit flow/views.tcl,views_ss)
 $(BUILD)/final_ff.lib: $(BUILD)/views.sha256 $(BUILD)/final.spef
-	$(call run,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl,views_ff)
+	$(call run,VIEW_CORNER=ff VIEW_RUN=$(VIEW_RUN) openroad -no_init -exit flow/views.tcl,views_ff)
 
 # own checks
 # NETLIST, DB and SPEF point a check at an earlier stage, and CHECKS puts
