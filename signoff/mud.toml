@@ -53,3 +53,24 @@ from = ["rst_n"]
 to = ["u_reset_sync.reset_meta"]
 modes = ["func"]
 reason = "rst_n is asynchronous and enters a two-flop synchronizer, whose output resets the logic synchronously"
+
+# hand-off views, committed from the run that VIEW_RUN names in flow/backend.mk
+[[rebuilt]]
+committed = "views/mud_top.lef"
+built = "build/mud/final.lef"
+
+[[rebuilt]]
+committed = "views/mud_top_ss.lib"
+built = "build/mud/final_ss.lib"
+
+[[rebuilt]]
+committed = "views/mud_top_ff.lib"
+built = "build/mud/final_ff.lib"
+
+[[rebuilt]]
+committed = "views/mud_top_func.sdc"
+built = "build/mud/final_func.sdc"
+
+[[rebuilt]]
+committed = "views/mud_top_shift.sdc"
+built = "build/mud/final_shift.sdc"
