@@ -1,0 +1,311 @@
+Linlithgow-MUD integration
+==========================
+
+The detector is one flat ASAP7 hard macro, ``mud_top``, with ten SRAM
+macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
+185.76 um, the long side horizontal, so that the chip's 24 copies stand in a
+row. Every figure below comes from run r12 (commit 83111d3, sign-off run
+recorded in ``runs/signoff.csv``) unless another run is named. r12 is not
+signed off. Setup at SS misses by 11.6 ps at one internal endpoint and hold
+at FF by 0.47 ps at one scan flop, and the other open items are listed in
+``signoff/pending``. The committed views will be written again from the
+run that closes the block, and each view names the run that made it.
+
+Views
+-----
+
+``make views`` writes every view from the final database
+(``build/mud/final.odb``), and first runs ``make final``, which writes the
+database, its DEF and the GDS. The Liberty models come from one OpenROAD
+session for each corner, because with both corners loaded the fast model
+takes the slow clock-to-output. They are written from the functional
+constraints without ``set_driving_cell``, since a driver on ``clk`` would be
+counted into every arc. The make variable ``VIEW_RUN`` (``r12`` now) names
+the run in the generated files.
+
+.. table:: Views
+
+   ======================  =============================  ===========================  ===========
+   view                    built file                     committed copy               make target
+   ======================  =============================  ===========================  ===========
+   layout                  ``build/mud/final.gds``        none                         ``final``
+   abstract                ``build/mud/final.lef``        ``views/mud_top.lef``        ``views``
+   netlist                 ``build/mud/final.v``          none                         ``views``
+   parasitics              ``build/mud/final.spef``       none                         ``views``
+   timing model at SS      ``build/mud/final_ss.lib``     ``views/mud_top_ss.lib``     ``views``
+   timing model at FF      ``build/mud/final_ff.lib``     ``views/mud_top_ff.lib``     ``views``
+   constraints, ``func``   ``build/mud/final_func.sdc``   ``views/mud_top_func.sdc``   ``views``
+   constraints, ``shift``  ``build/mud/final_shift.sdc``  ``views/mud_top_shift.sdc``  ``views``
+   Vt mix and leakage      ``build/mud/final_vt.rpt``     none                         ``views``
+   ======================  =============================  ===========================  ===========
+
+The netlist leaves out taps, fill and decap cells. The kit's extraction
+rules hold one RC model, so there is one SPEF. The models are libraries
+``mud_top_ss`` and ``mud_top_ff`` with one cell, ``mud_top``, and carry the
+arcs of ``func`` only. ``scan_en`` and ``test_mode`` are held at 0 there and
+have no arcs.
+
+The two SDC files are the block's own constraints (``constraints/func.sdc``
+and ``constraints/shift.sdc``), drivers and loads included, for timing the
+netlist with its SPEF. They read no other file. The block's constraints
+count the port budgets from the register nearest the mean clock arrival,
+which they look up when they are read, and the hand-off files name a
+register in its place. In ``func`` it is the one that sign-off uses at SS,
+``u_demap.u_weight.item_q[474]$_DFF_P_``. In ``shift`` it is
+``u_egress.modulation_q[3][1]$_DFFE_PP_``, the register nearest the mean
+among those that no clock gate drives, because OpenSTA with the kit's clock
+gate passes no edge through a gate that ``scan_en`` holds open. Registers
+behind a gate are therefore untimed in ``shift`` in OpenSTA, and the
+block's sign-off times them.
+
+Sign-off compares the committed copies with the files that ``make views``
+builds (``[[rebuilt]]`` in ``signoff/mud.toml``), and Liberty figures must
+agree within 1%.
+
+Pins
+----
+
+Signal pins are 24 nm wide and lie on the die edge, 0.48 um apart, in bit
+order. The table gives the centre of each pin along its edge, counted from
+the southwest corner.
+
+.. table:: Pins
+
+   ==================================  =====  =====  ===================================
+   ports                               edge   layer  place (um)
+   ==================================  =====  =====  ===================================
+   ``clk``                             south  M5     x = 3.18, 0.4 um deep
+   ``packet_error``                    south  M5     x = 30.972
+   ``rst_n``                           south  M5     x = 31.452
+   ``scan_in[0]`` to ``[19]``          south  M5     x = 82.812 + 0.48 i
+   ``scan_en``                         south  M5     x = 135.612
+   ``test_mode``                       south  M5     x = 139.452
+   ``scan_out[0]`` to ``[19]``         south  M5     x = 175.452 + 0.48 i
+   ``s_axis_tdata[0]`` to ``[63]``     west   M4     y = 86.172 + 0.48 i
+   ``s_axis_tvalid``                   west   M4     y = 116.892
+   ``s_axis_tlast``                    west   M4     y = 117.372
+   ``s_axis_tready``                   west   M4     y = 117.852
+   ``m_axis_tdata[0]`` to ``[63]``     east   M4     y = 67.932 + 0.48 i
+   ``m_axis_tvalid``                   east   M4     y = 98.652
+   ``m_axis_tlast``                    east   M4     y = 99.132
+   ``m_axis_tready``                   east   M4     y = 99.612
+   ``VDD``, ``VSS``                    top    M9     straps over the core, see Power
+   ==================================  =====  =====  ===================================
+
+The north edge has no pin. The ingress pins face the channel estimator,
+which abuts on the west, and the LLR pins face the decoder on the east. The
+abstract obstructs every layer from M1 to M9 over the whole outline, so the
+top routes nothing across the block.
+
+Clock
+-----
+
+The clock enters at ``clk`` near the southwest corner and runs on a trunk
+to the root buffer near the die centre. The top's tree must take the
+block's clock pin as a sink with the insertion delay of the block's
+registers, so that its own registers at the block's ports are clocked with
+the block's.
+
+.. table:: Clock insertion delay of r12
+
+   ======  =================  ==================================
+   corner  mean at registers  earliest and latest sink, model
+   ======  =================  ==================================
+   SS      377.2 ps           270.4 ps, 412.0 ps
+   TT      301.2 ps           (no TT model)
+   FF      261.5 ps           189.4 ps, 295.0 ps
+   ======  =================  ==================================
+
+The means are sign-off's, with a ``BUFx4`` driving ``clk``. The earliest and
+latest sinks are the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` for a rising edge, without a driver. The ``clk`` pin
+loads the top with 3.30 fF at SS and 3.80 fF at FF.
+
+The ten SRAMs are clocked 80 ps ahead of the flops' median arrival, because
+their inputs need 50 ps of hold. The earliest sink is an SRAM clock pin
+(``g_lane[1].u_lane.u_chan.ram`` at 285.2 ps at SS, 10.1 ps off its target),
+and the registers lie from 320.7 to 416.1 ps at SS (``make check-clock`` on
+r12). Register skew is 95.4 ps and the latest arrival 416.1 ps, over the
+specification's 80 ps and 350 ps. In sign-off the registers on port paths
+lie within 31.8 ps of the mean.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It passes a two-flop
+synchronizer, takes effect at the third rising edge of ``clk`` after it
+falls and ends at the third after it rises. It must be held low for at
+least four cycles with the clock running. A reset discards every packet and
+LLR in flight, including beats accepted in the three cycles before it takes
+effect, and unloads every slot (Linlithgow-MUD interface, section Reset).
+In ``test_mode`` the raw ``rst_n`` replaces the synchronized reset.
+
+.. table:: Ports in reset
+
+   ===================================  ==========================================================
+   port                                 while the reset is in effect
+   ===================================  ==========================================================
+   ``s_axis_tready``                    Low. It rises no earlier than the first cycle after the
+                                        reset ends, in which a beat may be transferred.
+   ``s_axis_tdata``, ``tvalid``,        No beat is accepted.
+   ``tlast``
+   ``m_axis_tvalid``                    Low. It rises no earlier than the first cycle after the
+                                        reset ends.
+   ``m_axis_tdata``, ``tlast``          No beat is given.
+   ``m_axis_tready``                    Ignored.
+   ``packet_error``                     Cleared, and low by the third rising edge after ``rst_n``
+                                        rises.
+   ===================================  ==========================================================
+
+The LLR sink must be reset with the detector, because an AXI4-Stream
+interface has one reset for both of its ends. A source that is not reset
+may finish the packet that the reset cut, and the detector drops the
+fragment and sets ``packet_error``. The constraints bound the wire from
+``rst_n`` to the synchronizer's first stage at 1,500 ps and set no hold
+check on it.
+
+Scan
+----
+
+Every one of the 17,167 flops is on one of 20 chains, from ``scan_in[i]``
+to ``scan_out[i]``. ``scan_en`` high shifts the chains and opens every
+clock gate, and ``test_mode`` high passes the raw ``rst_n`` to the units.
+Both must be held low in functional operation. Shift runs at 100 MHz, with
+4,000 ps of input and output budget at every port, as ``constraints/shift.sdc``
+gives. The chains invert through ``SDFH`` cells, so a chain with an odd
+number of flops gives out the complement of what it was given.
+
+.. table:: Scan chains
+
+   ==========  =====  =========
+   chains      flops  inverting
+   ==========  =====  =========
+   0 to 6      859    yes
+   7 to 19     858    no
+   ==========  =====  =========
+
+The chain lengths are those of ``make scan-shift`` on r12's final netlist,
+which shifted every chain in 923 cycles. Chain ``i`` takes the ``i``-th of
+20 vertical strips of flops from the west (Linlithgow-MUD detector
+specification, section Floorplan).
+
+Power
+-----
+
+The block's supply pins are vertical M9 straps, 0.8 um wide, that run from
+about y = 2.1 to 183.6 um. Each net has a strap every 2.6 um, and VDD and
+VSS alternate 1.3 um apart with 0.5 um between them. The 106 VSS straps have
+their left edges from x = 2.76 to 275.76 um, and the 105 VDD straps from
+x = 4.06 to 274.46 um. The top's supply reaches the block only through them,
+from above through V9. Inside, M1 and M2 rails on every row reach each strap
+through via stacks at most two cuts wide, and horizontal M8 straps (0.8 um
+wide, 5.2 um pitch) join the SRAMs' supply to M9 over the ten SRAMs only.
+Signals use M2 to M7, and M9 over the block carries only these straps. The
+figures are the power grid settings of ``flow/settings.tcl`` with which
+r12's grid was built (commit 3bb15bb, unchanged since). A grid of M8 and M9
+straps over the whole core is not built in r12 (``signoff/pending``,
+``power_grid``). It is being added to ``flow/pdn.tcl``, and the straps above
+and the abstract will change with it.
+
+Sign-off's static drop on r12, on the workload's power at TT, is 1.71%
+(12.0 mV) on VDD and 1.48% (10.4 mV) on VSS, against 3% per rail. These are
+estimates, because the SRAM views are typical only. In the chip the drop of
+the top from its bumps to these straps adds to the block's, so the top must
+keep its own drop within the same 3% less the block's, which is 1.29% on VDD
+and 1.52% on VSS with r12's figures.
+
+Port timing
+-----------
+
+The requirements give the ingress 400 ps of input delay and the LLR
+output 500 ps of output delay, counted from the mean clock arrival at the
+registers. ``s_axis_tready`` has 400 ps and ``m_axis_tready`` 500 ps. The
+margins in the table assume that the top's registers at these ports are
+clocked at the block's mean arrival (377.2 ps at SS, 261.5 ps at FF after
+the edge at ``clk``). Setup margin is 1,000 ps less the model's setup, the
+mean arrival, the budget and 30 ps of uncertainty. Output setup margin is
+1,000 ps plus the mean arrival, less the budget, 30 ps and the model's
+clock-to-output. Hold margin at FF is the mean arrival less the model's hold
+and 10 ps for inputs, and the model's clock-to-output less the mean arrival
+and 10 ps for outputs. Model figures are the worst bit and edge, and
+clock-to-output is taken at the constraints' loads (10 fF on
+``m_axis_tdata``, ``tvalid`` and ``tlast``, 4 fF elsewhere).
+
+.. table:: Port timing of r12 at the models' pins (ps)
+
+   =================  ======  =========  =======  ==============  =======  ===============
+   ports              budget  SS setup   margin   FF hold         margin   sign-off slack,
+                                                                           setup / hold
+   =================  ======  =========  =======  ==============  =======  ===============
+   ``s_axis_tdata``   400     -83.7      276.5    186.0           65.5     222.0 / 29.5
+   ``s_axis_tvalid``  400     127.6      65.2     180.1           71.4     9.6 / 34.1
+   ``s_axis_tlast``   400     -110.3     303.1    180.6           70.9     249.9 / 34.9
+   ``m_axis_tready``  500     -1.5       94.3     188.0           63.5     36.2 / 26.9
+   =================  ======  =========  =======  ==============  =======  ===============
+
+.. table:: Clock-to-output of r12 at the models' pins (ps)
+
+   =================  ======  ==========  =======  ==========  =======  ===============
+   ports              budget  SS, worst   margin   FF, least   margin   sign-off slack,
+                                                                        setup / hold
+   =================  ======  ==========  =======  ==========  =======  ===============
+   ``m_axis_tdata``   500     542.6       304.6    338.0       66.5     321.7 / 47.2
+   ``m_axis_tvalid``  500     595.7       251.5    368.1       96.6     267.1 / 76.9
+   ``m_axis_tlast``   500     591.3       255.9    364.6       93.1     271.9 / 74.5
+   ``s_axis_tready``  400     525.7       421.5    338.3       66.8     423.2 / 56.1
+   =================  ======  ==========  =======  ==========  =======  ===============
+
+Every port meets its budget in the models and in sign-off. The sign-off
+slacks come from flat timing of the netlist with its SPEF (setup at SS, hold
+at FF), with a ``BUFx4`` driving every input and ``clk`` and with 5% derates
+on cells and wires. The models carry no driver, and their margins are
+larger. The setup arc of ``s_axis_tvalid`` leaves out the derates too. Its
+worst path ends at the enable of a clock gate (``_283727_/ENA``), and the
+model's 127.6 ps is that path's delay taken without derates (346.4 ps of
+data and 50.2 ps of setup, less 268.9 ps of capture clock). Timed flat on r12's
+database and SPEF with the constraints that wrote the models, the path has
+17.6 ps of slack, where the model leaves 48.4 ps against the same reference
+pin, whose late arrival is 394.0 ps. The top should therefore time this
+port, and hold at every input, with the netlist and SPEF and not with the
+models alone.
+
+Area, power and leakage
+-----------------------
+
+.. table:: Area and power of r12
+
+   ==================================  ============  ================
+   figure                              one copy      24 copies
+   ==================================  ============  ================
+   outline                             51,760 um2    1.242 mm2
+   standard cell area                  23,128 um2    0.555 mm2
+   SRAM area                           5,511 um2     0.132 mm2
+   placed cells, taps and fill aside   171,345       4,112,280
+   power at TT on the workload         108.4 mW      2.60 W
+   of which SRAMs                      63.7 mW       1.53 W
+   leakage at TT                       1.78 mW       42.8 mW
+   ==================================  ============  ================
+
+Power is sign-off's, at 1.0 GHz on the activity of the bench's sustained
+workload. Leakage is the leakage stage's, with SRAMs and taps included
+(``build/mud/final_vt.rpt``). Both are estimates, because the SRAM views are
+typical only.
+
+Leakage recovery follows the ECO in the same database and moved 21,221
+cells from SLVT to LVT. The specification's limits are at most 28% SLVT and
+at least 30% RVT by cell count.
+
+.. table:: Vt mix and leakage at TT of r12
+
+   ========  ===============  ===============  =============
+   flavour   before           after            leakage after
+   ========  ===============  ===============  =============
+   LVT       22,435 (13.1%)   43,656 (25.5%)   72.7 uW
+   RVT       104,032 (60.7%)  104,032 (60.7%)  7.6 uW
+   SLVT      44,878 (26.2%)   23,657 (13.8%)   412.9 uW
+   cells     171,345          171,345          493.1 uW
+   ========  ===============  ===============  =============
+
+Leakage of the standard cells fell from 665.1 to 493.1 uW, and with SRAMs
+and taps from 1,953.6 to 1,781.7 uW. The 24 copies leak 11.8 mW in their
+standard cells and 42.8 mW in all.
