@@ -202,10 +202,9 @@ through via stacks at most two cuts wide, and horizontal M8 straps (0.8 um
 wide, 5.2 um pitch) join the SRAMs' supply to M9 over the ten SRAMs only.
 Signals use M2 to M7, and M9 over the block carries only these straps. The
 figures are the power grid settings of ``flow/settings.tcl`` with which
-r12's grid was built (commit 3bb15bb, unchanged since). A grid of M8 and M9
-straps over the whole core is not built in r12 (``signoff/pending``,
-``power_grid``). It is being added to ``flow/pdn.tcl``, and the straps above
-and the abstract will change with it.
+r12's grid was built (commit 3bb15bb). After r12, ``flow/pdn.tcl`` replaces
+this grid with one mesh of M8 and M9 straps over the whole core, so the
+straps above and the abstract will change with the next run.
 
 Sign-off's static drop on r12, on the workload's power at TT, is 1.71%
 (12.0 mV) on VDD and 1.48% (10.4 mV) on VSS, against 3% per rail. These are
