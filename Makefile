@@ -66,21 +66,19 @@ include ci.mk
 include flow/backend.mk
 
 # Everything from the sources to the GDS and views, then the sign-off
-# command and the project's own checks. The sign-off run needs only the
-# final database and GDS, so the views and the own checks run beside it.
-# Every check runs even when an earlier one fails, and any failure fails
-# the target.
+# command and the project's own checks side by side. Every check runs even
+# when an earlier one fails, and any failure fails the target.
 .PHONY: signoff own-checks
 own-checks:
 	$(MAKE) -k check-floorplan check-clock check-vt scan-shift xcheck
 
 SIGNOFF_RUN_JOBS ?= 14
 
-signoff: final
+signoff: final views
 	@mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/mud.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/mud > $(BUILD)/logs/signoff.log 2>&1 & run=$$!; \
-	$(MAKE) -k views own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	wait $$run || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff.log; \
 	exit $$status
