@@ -583,7 +583,11 @@ Narrower registers keep their enable as a multiplexer, because a gate
 would cost more area than it saves. A register with a synchronous reset takes a gate whose enable
 includes that reset, because otherwise a reset with the enable low would not
 reach it. Synthesis ties the gates' test enable low, and the flow connects
-it to ``scan_en``. After placement every flop joins one of 20 chains,
+it to ``scan_en``. One gate of synthesis can clock several hundred flops
+spread over half the die, so the clock tree stage clones every gate once
+for each leaf cluster of its flops (see Clock tree). A clone takes the same
+enable and test enable nets as the gate it copies, so the clones of one
+gate open and close together. After placement every flop joins one of 20 chains,
 balanced to within one flop and stitched by location, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains invert through ``SDFH`` cells.
 
@@ -691,13 +695,36 @@ first stage of the reset synchronizer.
 Clock tree
 ----------
 
-The clock enters on the south edge near the southwest corner. The path from
-the pin to the root buffer nearest the die center is the trunk. It and every
-other clock net that clocks no register are routed on M6 and M7, and the
-trunk takes a non-default rule of three times the minimum width and twice
-the minimum spacing. Twice the minimum width is not a legal M6 or M7 width
-in the kit's deck (rule M6.W.3). The tree is built of SLVT ``BUFx12`` cells
-with a ``BUFx24`` root, at most 30 sinks to a leaf buffer within 60 um.
+The clock enters on the south edge near the southwest corner. The trunk
+runs from the pin to the root buffer nearest the die center, through
+``BUFx24`` cells spaced evenly on the line between the two and at most
+120 um apart, the first beside the pin. Below the root every register lies
+the same number of stages from the pin, and no delay buffers balance one
+branch against another. Every clock buffer and leaf gate is SLVT.
+
+The leaf stage is built first. The flops of each clock gate are cut into
+clusters of at most 20 flops within a box of 40 um in width plus height,
+and each cluster takes a clone of the gate (``ICGx5``) at its centroid. The
+ungated registers are cut in the same way and take a ``BUFx12`` for each
+cluster, fed from the net of the nearest leaf gate, so that they sit at the
+level of the gates. The tree builder then builds the levels between the
+root and the leaf gates alone, of ``BUFx24`` cells, with clusters of at
+most 16 gates within 50 um at its lowest level. The nets behind the gates
+get no tree of their own.
+
+Every clock pin is held to 65 ps of slew at SS in the tree stage, on the
+placement estimate. Sign-off's bar of 60 ps at TT is about 75 ps at SS,
+and the leaf nets route on lower layers than the estimate assumes. A driver
+over the bar is sized up, a driver at its largest size is cloned and the
+clone takes half of its loads, and the stage stops if a pin is still over.
+
+The trunk and every other clock net that clocks no register are routed on
+M6 and M7. The trunk takes a non-default rule of three times the minimum
+width on M7 and the minimum width on M6, with twice the minimum spacing on
+both. Twice the minimum width is not a legal M6 or M7 width in the kit's
+deck (rule M6.W.3). A wider M6 wire does not fit between the power grid's
+via stacks at the rails, and the router then leaves M6 for M4 and M5
+around each stack.
 
 The targets at SS are 80 ps of skew among the register clock pins and
 350 ps of insertion delay. The SRAMs are clocked 80 ps ahead of the flops'
@@ -705,6 +732,6 @@ median arrival, within 10 ps. Their inputs need 50 ps of hold and miss it by
 up to 18 ps with ideal clocks, while they have at least 360 ps of setup
 slack, and their outputs gain the 80 ps. Without the advance, hold repair
 put several buffers on each of some 2,000 SRAM input pins. Each SRAM's clock
-pins take a buffer of their own, fed from the nearest net of the ungated
-tree that is early enough, with delay buffers at the feed to reach the
-target. The SRAM clock pins are therefore left out of the register skew.
+pins take a buffer of their own, fed from the nearest net of the buffer
+tree above the leaf stage that is early enough, with delay buffers at the
+feed to reach the target. The SRAM clock pins are therefore left out of the register skew.

@@ -5,29 +5,46 @@ if {[info exists ::env(BUILD_DIR)]} {
 set reports_dir $build_dir/reports
 file mkdir $reports_dir
 
-# clock tree. Its buffers are SLVT, which takes about 50 ps off the
-# insertion delay of an LVT tree. Twice the minimum width is not allowed on
-# M6 and M7 (M6.W.3 in the kit's deck), so the trunk takes three times.
+# clock tree. Its buffers and leaf gates are SLVT, which takes about 50 ps
+# off the insertion delay of an LVT tree. The tree builder's levels and the
+# trunk are of the root buffer, and the SRAM feeds and delays of the other.
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_delays 6
 set macro_clock_tolerance 10
+set macro_clock_step 22
 set macro_clock_chain 60
 
 # The SRAMs need 50 ps of hold and miss it by up to 18 ps with ideal clocks,
 # while their inputs have at least 360 ps of setup slack, so they are
 # clocked 80 ps ahead of the flops' median.
 set macro_clock_advance 80
-# r10 had 38 register clock pins over the 60 ps slew bar at TT (88.5 ps
-# worst) with clusters of 30 sinks within 60 um, so leaf clusters are
-# smaller now.
-set clock_cluster_size 24
+
+# Leaf stage: each clock gate is cloned for every cluster of at most 20 of
+# its registers within 40 um (width plus height), and the ungated registers
+# take a buffer for each cluster of the same size.
+set leaf_cluster_size 20
+set leaf_cluster_span 40
+set leaf_gate ICGx5_ASAP7_75t_SL
+set leaf_buffer BUFx12_ASAP7_75t_SL
+# the tree builder's clusters of leaf gates
+set clock_cluster_size 16
 set clock_cluster_diameter 50
+
+# Sign-off's bar of 60 ps of clock slew at TT is about 75 ps at SS, and
+# the leaf nets route on lower layers than the estimate assumes.
+set clock_slew_limit 65
+set clock_upsizes {ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_wire_layer M5
+set trunk_span 120
 set clock_upper_layers M6-M7
-set trunk_width 0.096
-set trunk_spacing 0.064
+# Twice the minimum width is not allowed on M6 and M7 (M6.W.3 in the kit's
+# deck), so the trunk takes three times on M7. On M6 it keeps the minimum
+# width, because a wider wire does not fit between the grid's via stacks at
+# the rails, and the router then stepped down to M4 and M5 around them.
+set trunk_widths {M6 0.032 M7 0.096}
+set trunk_spacings {M6 0.064 M7 0.064}
 set skew_limit 80
 set insertion_limit 350
 

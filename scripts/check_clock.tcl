@@ -19,9 +19,13 @@ foreach lib [concat [cell_libraries SS] $macro_libs] {
 }
 read_db $database
 
-# An empty SPEF takes the wires from placement, for a tree before routing.
+# An empty SPEF takes the wires from placement, for a tree before routing,
+# with the clock wires of the tree stage. On r11's tree the platform's clock
+# estimate of 51 ohm/um read the latest register 86 ps later than the final
+# extraction did (501.8 against 416.1 ps), and the tree stage's 19 ps later.
 if {$parasitics eq ""} {
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 } else {
