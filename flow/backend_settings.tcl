@@ -39,11 +39,11 @@ set cts_setup_margin 50
 set setup_margin 20
 set hold_margin 10
 
-# At global route, hold is repaired on the placement estimate. In r10 a
-# margin of 10 ps there ended at -1.5 ps after extraction, so that repair
-# keeps 15 ps. Slew and capacitance keep 20% in hand for the same reason:
-# 57 pins were over their limits after extraction.
-set grt_hold_margin 15
+# At global route, setup, hold, slew and capacitance are repaired on the
+# routed estimate. Slew and capacitance keep 20% in hand, since r10 had 57
+# pins over their limits after extraction.
+set grt_setup_margin 5
+set grt_hold_margin 10
 set electrical_margin 20
 
 # Hold repair may use the kit's delay cells, which the flavour filter

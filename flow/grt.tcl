@@ -20,21 +20,22 @@ tee -file $reports_dir/grt_summary.rpt -append {report_tns -max}
 tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -min}
 tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
 
-# Setup was repaired with a margin after the tree, and repair on the
-# routed estimate reroutes every net it touches, which had not ended after
-# an hour, so setup is only reported here and the last misses go to the
-# ECO on extracted parasitics. Hold is repaired on the placement estimate,
-# which for the short hold paths at FF differs little, and the repaired
-# design is then routed again from scratch, in a few minutes.
-estimate_parasitics -placement
+# Repair on the global routes. Each change reroutes only its own nets
+# inside the incremental session, and repair_timing works on the failing
+# endpoints alone (r09's repair outside such a session made no pass in 20
+# minutes). The routed estimate reads setup and hold worse than extraction
+# (r11: -66.6 and -6.0 ps here against -34.2 and -0.4 ps after routing),
+# so the margins are small.
+global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $grt_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $grt_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect
-global_route -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/grt_setup.rpt
