@@ -398,39 +398,43 @@ estimate_parasitics -placement
 # Every clock pin is held to the slew bar here, since the tree is not
 # rebuilt later. A driver with pins over it is sized up, and one at its
 # largest size is cloned, the clone taking the half of its loads that lies
-# on one side. The stage stops if that is not enough.
+# on one side. This runs again once the SRAMs hang on the tree, and the
+# stage stops if that is not enough.
 set clones 0
-for {set round 0} {$round < 4} {incr round} {
-    set over [slow_clock_pins]
-    if {![llength $over]} {
-        break
-    }
-    set drivers {}
-    foreach entry $over {
-        set driver [driver [[lindex $entry 0] getNet]]
-        if {$driver ne "NULL"} {
-            dict set drivers [$driver getName] $driver
+proc repair_clock_slew {} {
+    for {set round 0} {$round < 6} {incr round} {
+        set over [slow_clock_pins]
+        if {![llength $over]} {
+            break
         }
-    }
-    set sized 0
-    set split 0
-    foreach driver [dict values $drivers] {
-        set master [[$driver getMaster] getName]
-        if {[dict exists $clock_upsizes $master]} {
-            $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master]]
-            incr sized
-        } elseif {[llength [loads [output_net $driver]]] > 1} {
-            clone_driver $driver [incr clones]
-            incr split
+        set drivers {}
+        foreach entry $over {
+            set driver [driver [[lindex $entry 0] getNet]]
+            if {$driver ne "NULL"} {
+                dict set drivers [$driver getName] $driver
+            }
         }
+        set sized 0
+        set split 0
+        foreach driver [dict values $drivers] {
+            set master [[$driver getMaster] getName]
+            if {[dict exists $::clock_upsizes $master]} {
+                $driver swapMaster [[ord::get_db] findMaster [dict get $::clock_upsizes $master]]
+                incr sized
+            } elseif {[llength [loads [output_net $driver]]] > 1} {
+                clone_driver $driver [incr ::clones]
+                incr split
+            }
+        }
+        puts "cts: [llength $over] clock pins over $::clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned"
+        if {!$sized && !$split} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
     }
-    puts "cts: [llength $over] clock pins over $clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned"
-    if {!$sized && !$split} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
 }
+repair_clock_slew
 
 # The SRAMs are clocked ahead of the flops by the advance. Their inputs
 # have over 300 ps of setup slack and need 50 ps of hold, and their outputs
@@ -536,6 +540,7 @@ dict for {index chain} $chains {
     puts [format "cts: %s clocked at %.1f ps, target %.1f ps, the flops' median %.1f ps" [$macro getName] [latency [get_pins $pin]] $target $median]
 }
 
+repair_clock_slew
 set over [slow_clock_pins]
 set channel [open $reports_dir/cts_clock_slew.rpt w]
 puts $channel "[llength [clock_pins]] clock pins, [llength $over] over $clock_slew_limit ps at SS"
