@@ -398,8 +398,9 @@ estimate_parasitics -placement
 # Every clock pin is held to the slew bar here, since the tree is not
 # rebuilt later. A driver with pins over it is sized up, and one at its
 # largest size is cloned, the clone taking the half of its loads that lies
-# on one side. This runs again once the SRAMs hang on the tree, and the
-# stage stops if that is not enough.
+# on one side, and one with a single load gets a repeater halfway. This
+# runs again once the SRAMs hang on the tree, and the stage stops if that
+# is not enough.
 set clones 0
 proc repair_clock_slew {} {
     for {set round 0} {$round < 6} {incr round} {
@@ -424,9 +425,18 @@ proc repair_clock_slew {} {
             } elseif {[llength [loads [output_net $driver]]] > 1} {
                 clone_driver $driver [incr ::clones]
                 incr split
+            } else {
+                set load [lindex [loads [output_net $driver]] 0]
+                lassign [$driver getLocation] x y
+                lassign [pin_point $load] - load_x load_y
+                set net [add_buffer $::macro_clock_buffer clkbuf_repeater_[incr ::clones] \
+                    [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]] [output_net $driver]]
+                $load disconnect
+                $load connect $net
+                incr split
             }
         }
-        puts "cts: [llength $over] clock pins over $::clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned"
+        puts "cts: [llength $over] clock pins over $::clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned or repeated"
         if {!$sized && !$split} {
             break
         }
