@@ -7,12 +7,13 @@ BUILD := build/mud
 RTL := $(sort $(wildcard rtl/*.sv))
 TOOLS := $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: flow synth floorplan pdn scan place check-floorplan FORCE
+.PHONY: flow synth floorplan pdn scan gpl place check-floorplan FORCE
 flow: place check-floorplan
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
+gpl: $(BUILD)/5_gpl.odb
 place: $(BUILD)/5_place.odb
 
 # A checkout without build/ gets a plain folder, so that CI starts empty.
@@ -54,13 +55,21 @@ $(BUILD)/4_scan.sha256: $(BUILD)/3_pdn.odb $(STAGE_TCL) flow/scan.tcl FORCE
 $(BUILD)/4_scan.odb: $(BUILD)/4_scan.sha256
 	$(call run,openroad -no_init -exit flow/scan.tcl,4_scan)
 
-$(BUILD)/5_place.sha256: $(BUILD)/4_scan.odb $(STAGE_TCL) flow/place.tcl constraints/func.sdc FORCE
+# global placement and scan stitching, where CI stops
+$(BUILD)/5_gpl.sha256: $(BUILD)/4_scan.odb $(STAGE_TCL) flow/gpl.tcl constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.sha256
+	$(call run,openroad -no_init -exit flow/gpl.tcl,5_gpl)
+
+$(BUILD)/5_place.sha256: $(BUILD)/5_gpl.odb $(STAGE_TCL) flow/place.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha256
 	$(call run,openroad -no_init -exit flow/place.tcl,5_place)
 
-check-floorplan: $(BUILD)/5_place.odb
-	openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+# CI gives the global placement as FLOORPLAN_DB
+FLOORPLAN_DB ?= $(BUILD)/5_place.odb
+check-floorplan: $(FLOORPLAN_DB)
+	PLACE_DB=$(FLOORPLAN_DB) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 include ci.mk
 include flow/backend.mk

@@ -17,8 +17,8 @@ check-cases:
 ci-signoff:
 	signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
-ci-early: $(BUILD)/5_place.odb
-	signoff run signoff/mud.toml --early $(BUILD)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+ci-early: $(BUILD)/5_gpl.odb
+	signoff run signoff/mud.toml --early $(BUILD)/5_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # the README's picture of the placed layout
 .PHONY: picture
