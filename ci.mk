@@ -18,7 +18,8 @@ ci-signoff:
 	signoff run signoff/mud.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 ci-early: $(BUILD)/5_gpl.odb
-	signoff run signoff/mud.toml --early $(BUILD)/5_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	$(call run,openroad -no_init -exit flow/legalize.tcl,legalize)
+	signoff run signoff/mud.toml --early $(BUILD)/5_gpl_legal.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # the README's picture of the placed layout
 .PHONY: picture
