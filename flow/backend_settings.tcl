@@ -49,10 +49,10 @@ set skew_limit 80
 set insertion_limit 350
 
 # timing repair, in the constraints' ps. After the tree, setup is repaired
-# on placement parasitics with the margin that global routing took off the
-# worst paths in its trial (up to 85 ps, of which detailed routing gives
-# some back), since repair on the routed estimate is too slow at this size.
-set cts_setup_margin 50
+# on placement parasitics with a small margin, since global routing repairs
+# again on its own estimate. With 50 ps, r14's repair after the tree had not
+# ended after 20 minutes at -88 ps and 1,603 failing endpoints.
+set cts_setup_margin 10
 set setup_margin 20
 set hold_margin 10
 
