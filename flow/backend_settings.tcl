@@ -55,6 +55,14 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set layer_adjustment 0.25
 set detail_route_iterations 64
 
+# The ECO on extracted parasitics keeps 15% of slew and capacitance in hand
+# and a few ps of setup and hold. Register clock pins over 55 ps at SS get
+# a clock buffer of their own.
+set eco_electrical_margin 15
+set eco_setup_margin 3
+set eco_hold_margin 3
+set eco_clock_slew 55
+
 # fill, in every flavour, since the filler beside a cell takes its implant
 set fill_cells {}
 foreach flavour $flavours {

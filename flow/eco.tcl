@@ -25,169 +25,266 @@ proc worst_slack {side} {
     return $worst
 }
 
-proc violations {} {
-    set setup [worst_slack max]
-    set hold [worst_slack min]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    return [list $setup $hold $electrical]
+proc timing_summary {} {
+    format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" [worst_slack max] [worst_slack min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
-lassign [violations] setup hold electrical
 set summary $reports_dir/eco_summary.rpt
 set channel [open $summary w]
-puts $channel [format "before: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
+puts $channel "before: [timing_summary]"
 close $channel
 
-# The ECO changes no wire. A first version rerouted the nets of new and
-# resized cells, and its detailed route took up every net again, with two
-# million violations in its first pass, and repair_timing limited to Vt
-# swaps crashed. So cells on the failing setup paths are swapped to SLVT,
-# and the last cell ahead of a short hold endpoint to a slower flavour,
-# both of which keep each cell's footprint and pins.
-proc flavour_of {inst} {
-    regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base tag
-    return [list $base $tag]
+# every cell's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-proc setup_slack_of {inst} {
-    set worst 1e30
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-            if {$slack ne "INF" && $slack < $worst} {
-                set worst $slack
-            }
-        }
-    }
-    return $worst
-}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_upper_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+global_route -start_incremental
 
-# up to five rounds of 500 endpoints, keeping 30 ps of setup slack
-set hold_swap_rounds 5
-set hold_swap_paths 500
-set hold_swap_setup_floor 30
-# SLVT is the fastest flavour and RVT the slowest
-set slower [dict create SL L L R]
-set setup_swaps 0
-for {set round 0} {$round < $hold_swap_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $hold_swap_paths -endpoint_path_count 1]
-    if {![llength $paths]} {
-        break
-    }
-    set count 0
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || [[$inst getMaster] getName] in $macro_masters} {
-                continue
-            }
-            lassign [flavour_of $inst] base tag
-            if {$tag ne "SL" && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
-                replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_SL
-                incr count
-            }
-        }
-    }
-    incr setup_swaps $count
-    puts "eco: setup round $round, [llength $paths] failing endpoints, $count cells swapped to SLVT"
-    if {!$count} {
-        break
-    }
-}
-
-# Slew and capacitance: the driver of each net with a violating pin goes
-# to SLVT, whose stronger drive shortens the edge without a new wire.
-with_output_to_variable electrical_report {
-    report_check_types -max_slew -max_capacitance -violators
-}
-set drivers {}
-foreach line [split $electrical_report \n] {
-    if {![string match *VIOLATED* $line]} {
+# Register clock pins with a slow edge: sign-off allows 60 ps at TT, and
+# r11 had 18 pins over it, the reset synchronizer's two flops on long nets
+# of the tree's second level and others at the far end of long leaf nets.
+# The flow's slew at SS read 3% above sign-off's at TT on these pins, so
+# each pin over $eco_clock_slew ps at SS, with the other such pins of its
+# net, gets a buffer of its own at their centre, placed below. It adds the
+# buffer's delay to those registers, which the repair below sees.
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
         continue
     }
-    set name [lindex $line 0]
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        # a port: its own buffer is the driver or the load, found from the net
-        set iterm NULL
-        set net [$block findNet $name]
-    } else {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} {
-            error "eco: no pin $name in the database, from the line '$line'"
-        }
-        set net [$iterm getNet]
-    }
-    if {$net eq "NULL"} {
-        error "eco: no net for $name, from the line '$line'"
-    }
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-            dict set drivers [[$driver getInst] getName] 1
-        }
+    set slew [get_property [sta::find_pin [$inst getName]/CLK] slew_max]
+    if {$slew > $eco_clock_slew} {
+        dict lappend groups [[$iterm getNet] getName] $inst
+        puts [format "eco: %s CLK %.1f ps at SS on %s" [$inst getName] $slew [[$iterm getNet] getName]]
     }
 }
-set electrical_swaps 0
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] in $macro_masters} {
-        continue
+set clock_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net insts} $groups {
+    set x 0
+    set y 0
+    set pins {}
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+        lappend pins [get_pins [$inst getName]/CLK]
     }
-    lassign [flavour_of $inst] base tag
-    if {$tag ne "SL" && [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
-        replace_cell [sta::find_instance $name] ${base}_ASAP7_75t_SL
-        incr electrical_swaps
-    }
+    set location [list [expr {double($x) / [llength $insts] / $dbu}] [expr {double($y) / [llength $insts] / $dbu}]]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $location \
+        -buffer_name clkbuf_eco_$clock_buffers -net_name clknet_eco_$clock_buffers
+    incr clock_buffers
 }
-puts "eco: [dict size $drivers] drivers of slew and capacitance violations, $electrical_swaps swapped to SLVT"
+puts "eco: $clock_buffers clock buffers for [llength [join [dict values $groups]]] register clock pins"
 
-set swapped 0
-for {set round 0} {$round < $hold_swap_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count $hold_swap_paths -endpoint_path_count 1]
-    if {![llength $paths]} {
-        break
+# Slew and capacitance with the margin that the sign-off extraction takes
+# off the flow's (r11: 358.5 ps in sign-off where the flow read 322.9 ps),
+# then setup and hold with a small margin each. Buffers are not removed and
+# pins not swapped: either would change a net of a cell whose master and
+# place stay the same, which the reroute below would not see.
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
+set_dont_use $hold_cells
+
+# new and resized cells are placed around the others, which stay put
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name 1
     }
-    set count 0
-    foreach path $paths {
-        set points [get_property $path points]
-        if {[llength $points] < 2} {
-            continue
-        }
-        set pin [get_property [lindex $points end-1] pin]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] getName] in $macro_masters} {
-            continue
-        }
-        lassign [flavour_of $inst] base tag
-        if {![dict exists $slower $tag] || [setup_slack_of $inst] < $hold_swap_setup_floor} {
-            continue
-        }
-        replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_[dict get $slower $tag]
-        if {[setup_slack_of $inst] < $hold_swap_setup_floor} {
-            replace_cell [sta::find_instance [$inst getName]] ${base}_ASAP7_75t_$tag
-            continue
-        }
-        incr count
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    incr swapped $count
-    puts "eco: hold round $round, [llength $paths] short endpoints, $count cells swapped"
-    if {!$count} {
-        break
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        dict set changed $name 1
     }
 }
 
-lassign [violations] setup hold electrical
+# the nets of every changed cell lose their wires and are routed again
+set rerouted [dict create]
+proc route_again {net} {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $::rerouted [$net getName]]} {
+        return
+    }
+    dict set ::rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            route_again [$iterm getNet]
+        }
+    }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+puts "eco: [dict size $changed] cells new, resized or moved, [dict size $rerouted] nets to route again"
+
+# The router's first pass on a routed design takes up every net again in
+# tiles of 7 by 7 global-routing cells from the die's origin. Where a wire
+# ends exactly on a tile's edge on top of a pin of its own net, the tile
+# beyond holds the pin and the wire's end but none of the pin's access
+# points, and the router stops with DRT-1231 (r13: two scan-enable pins of
+# untouched flops). Such nets lose their wires and are routed afresh.
+proc pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set x1 [$box xMin]
+            set y1 [$box yMin]
+            set x2 [$box xMax]
+            set y2 [$box yMax]
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            }
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+            }
+            if {$orient ni {R0 MX MY R180}} {
+                error "eco: no transform for [$inst getName] in $orient"
+            }
+            lappend shapes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $shapes
+}
+
+proc tile_edge_pins {block} {
+    set grid [[$block getGCellGrid] getGridX]
+    set origin [lindex $grid 0]
+    set tile [expr {7 * ([lindex $grid 1] - $origin)}]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        # wire ends on a tile edge, as the stretch of the edge they cover
+        set ends {}
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                foreach x [list $x1 $x2] {
+                    if {($x - $origin) % $tile == 0} {
+                        lappend ends [list $layer $x $y1 $x $y2]
+                    }
+                }
+                foreach y [list $y1 $y2] {
+                    if {($y - $origin) % $tile == 0} {
+                        lappend ends [list $layer $x1 $y $x2 $y]
+                    }
+                }
+            }
+        }
+        if {![llength $ends]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            foreach pin [pin_shapes $iterm] {
+                lassign $pin layer px1 py1 px2 py2
+                foreach end $ends {
+                    lassign $end end_layer x1 y1 x2 y2
+                    if {$end_layer eq $layer && $x1 <= $px2 && $x2 >= $px1 && $y1 <= $py2 && $y2 >= $py1} {
+                        lappend found $iterm
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set markers 0
+if {[dict size $changed]} {
+    foreach iterm [tile_edge_pins $block] {
+        puts "eco: [[$iterm getNet] getName] ends on [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at a tile edge"
+        route_again [$iterm getNet]
+    }
+
+    # Should another pin still stop the router with DRT-1231, its net loses
+    # its wires too and the route starts again, up to three times.
+    set route_log $reports_dir/eco_route.log
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $route_log
+        if {![catch {tee -file $route_log [list detailed_route \
+                -droute_end_iter $detail_route_iterations -output_drc $reports_dir/eco_violations.rpt -verbose 1]} message]} {
+            break
+        }
+        set channel [open $route_log]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt == 3 || ![llength $pins]} {
+            error "eco: detailed routing stopped in attempt $attempt: $message"
+        }
+        foreach {- name} $pins {
+            # the database's names keep the escapes that the log shows
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ ""} $name]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: no net on the pin $name of DRT-1231"
+            }
+            puts "eco: attempt $attempt stopped at $name; net [[$iterm getNet] getName] is routed again"
+            route_again [$iterm getNet]
+        }
+    }
+    set markers [detailed_route_num_drvs]
+}
+write_db $build_dir/9_eco.odb
+
+# timing on the new wires
+if {[dict size $changed]} {
+    extract $build_dir/9_eco.odb $build_dir/9_eco.spef
+} else {
+    file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
+}
 set channel [open $summary a]
-puts $channel "$setup_swaps cells swapped to SLVT for setup, $electrical_swaps drivers to SLVT for slew and capacitance, $swapped to a slower flavour for hold"
-puts $channel [format "after: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $electrical]
+puts $channel "$clock_buffers clock buffers; [dict size $changed] cells new, resized or moved; [dict size $rerouted] nets routed again; detailed routing left $markers violations"
+puts $channel "after: [timing_summary]"
 close $channel
-
-# the swaps change no wire, so the parasitics stand
-file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/eco_setup.rpt
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_electrical.rpt
-write_db $build_dir/9_eco.odb
