@@ -34,7 +34,7 @@ set insertion_limit 350
 # timing repair, in the constraints' ps. After the tree, setup is repaired
 # on placement parasitics with the margin that global routing took off the
 # worst paths in its trial (up to 85 ps, of which detailed routing gives
-# some back), since repair on the routed estimate is too slow at this size.
+# some back). The global-route stage repairs what remains on the routes.
 set cts_setup_margin 50
 set setup_margin 20
 set hold_margin 10
