@@ -20,7 +20,7 @@ extract $build_dir/8_route.odb $build_dir/8_route.spef
 # The nets that the repair below changes are estimated again from their
 # placement, and every other net keeps its extracted values. Without this
 # a net that gave loads to a new buffer kept its old extracted load: in
-# r14's trial a scan input read +17 ps of hold here and -20 ps once routed.
+# r13's last trial a scan input read +17 ps of hold here and -20 ps once routed.
 est::set_parasitics_src placement
 
 proc worst_slack {side} {

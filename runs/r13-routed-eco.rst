@@ -1,7 +1,7 @@
-Run r14: repair at global route and the routed ECO
-==================================================
+Run r13, continued: repair at global route and the routed ECO
+=============================================================
 
-r14 is a set of trials in a scratch folder, not a full run. The global
+These trials continue r13 in a scratch folder; they are not a full run. The global
 route stage of commit 860b345 ran on r11's tree (``6_cts.odb``) with 4
 threads, and the routed ECO of flow/eco.tcl ran on r12's routed database
 (``8_route.odb``, the database of r11's route) with 6 threads. Neither
@@ -31,7 +31,7 @@ without a pass now ends::
    ================================  ==========  ==========  ==========  ==========  ===========  ==========
    before repair                     -82.02      -3,821      -21.47      -272.16     196, 15      28,425
    r11, hold repaired on placement   -66.59      -3,780      -6.04       -19.69      0            28,841
-   r14, repaired on the routes       -0.15       -0.15       +9.44       0           0            28,525
+   trial, repaired on the routes     -0.15       -0.15       +9.44       0           0            28,525
    ================================  ==========  ==========  ==========  ==========  ===========  ==========
 
 Global routing found no overflow after the incremental route (24.05% of
@@ -42,7 +42,7 @@ register of lane 3 (see below).
 DRT-1231 in the routed ECO
 --------------------------
 
-r13's routed ECO stopped twice with DRT-1231 on the scan-enable pin of a
+The earlier trials' routed ECO stopped twice with DRT-1231 on the scan-enable pin of a
 flop that the ECO had not touched. Neither net was among the 314 that the
 ECO routed again, and the nearest new or moved cell lay 47 um from
 ``u_egress.entry_q[50][0]`` and 16 um from
@@ -70,7 +70,7 @@ access point, and the router stops. A scan of the whole database for
 wires that end on a tile line on a pin of their own net, on the pin's
 layer, finds nine nets in 40 s: the two above, ``_032163_`` at
 ``_226861_/A``, and six SRAM inputs. Looser patterns are far more common
-and did not stop r13's runs in the part of the first pass that they
+and did not stop the earlier trials in the part of the first pass that they
 reached: 2,448 pins where a wire end only touches the pin's outline, and
 560 nets whose M2 wire crosses a line over a pin. The wire's end on the
 line is therefore taken as the trigger.
@@ -168,7 +168,7 @@ loads beside the accumulator (five adder inputs and a hold buffer of the
 scan chain), so the wire-length driven placer puts it there. Why the
 placer put lane 3's multiplier at the solver's edge was not traced. On
 the placement estimate after
-r14's global-route repair, lane 3's accumulator inputs have 134.9 ps of
+the trial's global-route repair, lane 3's accumulator inputs have 134.9 ps of
 setup slack and its product inputs 37.0 ps, so the long wire belongs on
 the accumulator's side. The fix lies in ``flow/place.tcl``, which this
 work does not change: after global placement, move each product register
