@@ -698,7 +698,7 @@ Clock tree
 The clock enters on the south edge near the southwest corner. The trunk
 runs from the pin to the root buffer nearest the die center, through
 ``BUFx24`` cells spaced evenly on the line between the two and at most
-120 um apart, the first beside the pin. Below the root every register lies
+80 um apart, the first beside the pin. Below the root every register lies
 the same number of stages from the pin, and no delay buffers balance one
 branch against another. Every clock buffer and leaf gate is SLVT.
 

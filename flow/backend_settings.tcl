@@ -37,7 +37,7 @@ set clock_cluster_diameter 50
 set clock_slew_limit 65
 set clock_upsizes {ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_wire_layer M5
-set trunk_span 120
+set trunk_span 80
 set clock_upper_layers M6-M7
 # Twice the minimum width is not allowed on M6 and M7 (M6.W.3 in the kit's
 # deck), so the trunk takes three times on M7. On M6 it keeps the minimum

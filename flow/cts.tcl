@@ -398,9 +398,10 @@ estimate_parasitics -placement
 # Every clock pin is held to the slew bar here, since the tree is not
 # rebuilt later. A driver with pins over it is sized up, and one at its
 # largest size is cloned, the clone taking the half of its loads that lies
-# on one side. The stage stops if that is not enough.
+# on one side. The root is never cloned, since that would fork the trunk.
+# The stage stops if a pin is still over the bar.
 set clones 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set over [slow_clock_pins]
     if {![llength $over]} {
         break
@@ -419,7 +420,7 @@ for {set round 0} {$round < 4} {incr round} {
         if {[dict exists $clock_upsizes $master]} {
             $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master]]
             incr sized
-        } elseif {[llength [loads [output_net $driver]]] > 1} {
+        } elseif {$driver ne $root && [llength [loads [output_net $driver]]] > 1} {
             clone_driver $driver [incr clones]
             incr split
         }
@@ -495,7 +496,15 @@ dict for {macro pins} $macro_clocks {
             set start [list $x $y]
         }
     }
-    set feed [add_buffer $clock_buffer clkbuf_macro_feed_$index $start $nearest]
+    # a feed far from the pins moves toward them, to keep the slew at the
+    # pin buffer within the bar
+    lassign $start x y
+    set reach [expr {$trunk_span * $dbu}]
+    if {$nearest_distance > $reach} {
+        set x [expr {round($pin_x + ($x - $pin_x) * $reach / $nearest_distance)}]
+        set y [expr {round($pin_y + ($y - $pin_y) * $reach / $nearest_distance)}]
+    }
+    set feed [add_buffer $clock_root_buffer clkbuf_macro_feed_$index [list $x $y] $nearest]
     set last [add_buffer $macro_clock_buffer clkbuf_macro_$index [list $pin_x $pin_y] $feed]
     foreach iterm $pins {
         $iterm connect $last
