@@ -720,11 +720,11 @@ clone takes half of its loads, and the stage stops if a pin is still over.
 
 The trunk and every other clock net that clocks no register are routed on
 M6 and M7. The trunk takes a non-default rule of three times the minimum
-width on M7 and the minimum width on M6, with twice the minimum spacing on
-both. Twice the minimum width is not a legal M6 or M7 width in the kit's
-deck (rule M6.W.3). A wider M6 wire does not fit between the power grid's
-via stacks at the rails, and the router then leaves M6 for M4 and M5
-around each stack.
+width and twice the minimum spacing on M7, and the minimum width and
+spacing on M6. Twice the minimum width is not a legal M6 or M7 width in the
+kit's deck (rule M6.W.3). A wider or wider-spaced M6 wire does not fit
+between the power grid's via stacks at the rails, and the router then
+leaves M6 for M4 and M5 around each stack.
 
 The targets at SS are 80 ps of skew among the register clock pins and
 350 ps of insertion delay. The SRAMs are clocked 80 ps ahead of the flops'

@@ -13,7 +13,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_delays 6
 set macro_clock_tolerance 10
-set macro_clock_step 22
+set macro_clock_step 30
 set macro_clock_chain 60
 
 # The SRAMs need 50 ps of hold and miss it by up to 18 ps with ideal clocks,
@@ -40,11 +40,12 @@ set clock_wire_layer M5
 set trunk_span 80
 set clock_upper_layers M6-M7
 # Twice the minimum width is not allowed on M6 and M7 (M6.W.3 in the kit's
-# deck), so the trunk takes three times on M7. On M6 it keeps the minimum
-# width, because a wider wire does not fit between the grid's via stacks at
-# the rails, and the router then stepped down to M4 and M5 around them.
+# deck), so the trunk takes three times on M7, with twice the spacing. On
+# M6 it keeps the minimum width and spacing, because a wider or wider-spaced
+# wire does not fit between the grid's via stacks at the rails, and the
+# router then stepped down to M4 and M5 around them.
 set trunk_widths {M6 0.032 M7 0.096}
-set trunk_spacings {M6 0.064 M7 0.064}
+set trunk_spacings {M6 0.032 M7 0.064}
 set skew_limit 80
 set insertion_limit 350
 

@@ -305,8 +305,9 @@ proc slow_clock_pins {} {
     return $found
 }
 
-# a copy of a clock driver on the same inputs, which takes the half of its
-# loads on one side of their box
+# A copy of a clock driver on the same inputs, beside it, takes the half of
+# its loads on one side of their box. Placed among its loads instead, the
+# copy lengthened the net above, whose driver then needed a copy too.
 proc clone_driver {inst index} {
     set net [output_net $inst]
     set points [lmap iterm [loads $net] {pin_point $iterm}]
@@ -330,7 +331,43 @@ proc clone_driver {inst index} {
         [lindex $point 0] disconnect
         [lindex $point 0] connect $clone_net
     }
-    place_at $clone {*}[centroid $moved]
+    lassign [$inst getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+}
+
+proc hold_clock_slews {} {
+    for {set round 0} {$round < 6} {incr round} {
+        set over [slow_clock_pins]
+        if {![llength $over]} {
+            return
+        }
+        set drivers {}
+        foreach entry $over {
+            set driver [driver [[lindex $entry 0] getNet]]
+            if {$driver ne "NULL"} {
+                dict set drivers [$driver getName] $driver
+            }
+        }
+        set sized 0
+        set split 0
+        foreach driver [dict values $drivers] {
+            set master [[$driver getMaster] getName]
+            if {[dict exists $::clock_upsizes $master]} {
+                $driver swapMaster [[ord::get_db] findMaster [dict get $::clock_upsizes $master]]
+                incr sized
+            } elseif {$driver ne $::root && [llength [loads [output_net $driver]]] > 1} {
+                clone_driver $driver [incr ::clones]
+                incr split
+            }
+        }
+        puts "cts: [llength $over] clock pins over $::clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned"
+        if {!$sized && !$split} {
+            return
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 
 proc add_buffer {master name location input} {
@@ -399,39 +436,10 @@ estimate_parasitics -placement
 # rebuilt later. A driver with pins over it is sized up, and one at its
 # largest size is cloned, the clone taking the half of its loads that lies
 # on one side. The root is never cloned, since that would fork the trunk.
-# The stage stops if a pin is still over the bar.
+# This is repeated once the SRAMs hang on the tree, and the stage stops if
+# a pin is still over the bar.
 set clones 0
-for {set round 0} {$round < 6} {incr round} {
-    set over [slow_clock_pins]
-    if {![llength $over]} {
-        break
-    }
-    set drivers {}
-    foreach entry $over {
-        set driver [driver [[lindex $entry 0] getNet]]
-        if {$driver ne "NULL"} {
-            dict set drivers [$driver getName] $driver
-        }
-    }
-    set sized 0
-    set split 0
-    foreach driver [dict values $drivers] {
-        set master [[$driver getMaster] getName]
-        if {[dict exists $clock_upsizes $master]} {
-            $driver swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master]]
-            incr sized
-        } elseif {$driver ne $root && [llength [loads [output_net $driver]]] > 1} {
-            clone_driver $driver [incr clones]
-            incr split
-        }
-    }
-    puts "cts: [llength $over] clock pins over $clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned"
-    if {!$sized && !$split} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
+hold_clock_slews
 
 # The SRAMs are clocked ahead of the flops by the advance. Their inputs
 # have over 300 ps of setup slack and need 50 ps of hold, and their outputs
@@ -545,6 +553,7 @@ dict for {index chain} $chains {
     puts [format "cts: %s clocked at %.1f ps, target %.1f ps, the flops' median %.1f ps" [$macro getName] [latency [get_pins $pin]] $target $median]
 }
 
+hold_clock_slews
 set over [slow_clock_pins]
 set channel [open $reports_dir/cts_clock_slew.rpt w]
 puts $channel "[llength [clock_pins]] clock pins, [llength $over] over $clock_slew_limit ps at SS"
