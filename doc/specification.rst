@@ -698,9 +698,10 @@ Clock tree
 The clock enters on the south edge near the southwest corner. The trunk
 runs from the pin to the root buffer nearest the die center, through
 ``BUFx24`` cells spaced evenly on the line between the two and at most
-80 um apart, the first beside the pin. Below the root every register lies
-the same number of stages from the pin, and no delay buffers balance one
-branch against another. Every clock buffer and leaf gate is SLVT.
+80 um apart, the first beside the pin. Every register lies the same number
+of stages from the pin, except behind a leaf gate that the tree builder
+feeds from one level higher, and no delay buffers balance one branch
+against another. Every clock buffer and leaf gate is SLVT.
 
 The leaf stage is built first. The flops of each clock gate are cut into
 clusters of at most 20 flops within a box of 40 um in width plus height,
@@ -732,6 +733,8 @@ median arrival, within 10 ps. Their inputs need 50 ps of hold and miss it by
 up to 18 ps with ideal clocks, while they have at least 360 ps of setup
 slack, and their outputs gain the 80 ps. Without the advance, hold repair
 put several buffers on each of some 2,000 SRAM input pins. Each SRAM's clock
-pins take a buffer of their own, fed from the nearest net of the buffer
-tree above the leaf stage that is early enough, with delay buffers at the
-feed to reach the target. The SRAM clock pins are therefore left out of the register skew.
+pins take a ``BUFx24`` of their own, fed from the nearest net of the
+buffer tree above the leaf stage that is early enough through a second
+``BUFx24`` at most 80 um from the pins, with delay buffers at the feed to
+reach the target. The SRAM clock pins are therefore left out of the
+register skew.
