@@ -1,5 +1,5 @@
 BACKEND_TCL := $(STAGE_TCL) flow/backend_settings.tcl
-VIEWS := $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final.sdc $(BUILD)/final_ss.lib
+VIEWS := $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.lef $(BUILD)/final_func.sdc $(BUILD)/final_shift.sdc $(BUILD)/final_ss.lib $(BUILD)/final_vt.rpt
 
 .PHONY: cts grt route eco leakage final views check-clock check-vt scan-shift xcheck
 cts: $(BUILD)/6_cts.odb
@@ -8,7 +8,7 @@ route: $(BUILD)/8_route.odb
 eco: $(BUILD)/9_eco.odb
 leakage: $(BUILD)/10_leakage.odb
 final: $(BUILD)/final.gds
-views: $(VIEWS) $(BUILD)/final_ff.lib
+views: $(BUILD)/final.gds $(VIEWS) $(BUILD)/final_ff.lib
 
 $(BUILD)/6_cts.sha256: $(BUILD)/5_place.odb $(BACKEND_TCL) flow/cts.tcl constraints/func.sdc FORCE
 	$(stamp)
@@ -29,10 +29,12 @@ $(BUILD)/8_route.sha256: $(BUILD)/7_grt.odb $(BACKEND_TCL) flow/drt.tcl FORCE
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/drt.tcl,8_route)
 
+# the ECO routes the nets of its new cells again, with the router's threads
+$(BUILD)/9_eco.sha256: private STAMP_EXTRA = route threads $(ROUTE_THREADS)
 $(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef &: $(BUILD)/9_eco.sha256
-	$(call run,openroad -no_init -exit flow/eco.tcl,9_eco)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl,9_eco)
 
 # leakage at TT is recorded on both sides of the recovery
 $(BUILD)/10_leakage.sha256: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef $(BACKEND_TCL) flow/leakage.tcl scripts/check_vt.tcl constraints/func.sdc FORCE
@@ -47,13 +49,17 @@ $(BUILD)/final.sha256: $(BUILD)/10_leakage.odb flow/kit.tcl flow/settings.tcl fl
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.sha256
 	$(call run,openroad -no_init -exit flow/final.tcl,final)
 
-# one session a corner; the slow one also writes the corner-free views
-$(BUILD)/views.sha256: $(BUILD)/final.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/views.tcl constraints/func.sdc FORCE
+# One session a corner; the slow one also writes the corner-free views.
+# The views name the run that made them, so the committed copies in views/
+# say which database they describe: set VIEW_RUN for a new run.
+VIEW_RUN ?= r12
+$(BUILD)/views.sha256: private STAMP_EXTRA = view run $(VIEW_RUN)
+$(BUILD)/views.sha256: $(BUILD)/final.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 $(VIEWS) &: $(BUILD)/views.sha256
-	$(call run,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl,views_ss)
+	$(call run,VIEW_CORNER=ss VIEW_RUN=$(VIEW_RUN) openroad -no_init -exit flow/views.tcl,views_ss)
 $(BUILD)/final_ff.lib: $(BUILD)/views.sha256 $(BUILD)/final.spef
-	$(call run,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl,views_ff)
+	$(call run,VIEW_CORNER=ff VIEW_RUN=$(VIEW_RUN) openroad -no_init -exit flow/views.tcl,views_ff)
 
 # own checks
 # NETLIST, DB and SPEF point a check at an earlier stage, and CHECKS puts
@@ -98,13 +104,16 @@ XCHECK_NETLIST := $(or $(NETLIST),$(BUILD)/1_synth.v)
 # fails if any of them does
 XCHECK_CASES ?= malformed reset noise_change short_groups
 
+# malformed runs some 5,800 cycles, which takes Icarus about 45 minutes
+XCHECK_TIMEOUT := 5400
+
 xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/logs $(CHECKS)/sim
 	iverilog -g2012 -s xcheck_tb -o $(CHECKS)/sim/xcheck.vvp scripts/xcheck_tb.sv $(XCHECK_NETLIST) $(CELL_MODELS) models/*.sv
 	status=0; \
 	for case in $(XCHECK_CASES); do \
 	    echo "xcheck: case $$case"; \
-	    timeout 1800 vvp -n $(CHECKS)/sim/xcheck.vvp +case=tests/cases/$$case/in.hex +beats=600 > $(CHECKS)/logs/xcheck_$$case.log 2>&1 || status=1; \
+	    timeout $(XCHECK_TIMEOUT) vvp -n $(CHECKS)/sim/xcheck.vvp +case=tests/cases/$$case/in.hex +beats=600 > $(CHECKS)/logs/xcheck_$$case.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(CHECKS)/logs/xcheck_$$case.log || { echo "xcheck: no verdict for $$case"; status=1; }; \
 	done; \
 	exit $$status

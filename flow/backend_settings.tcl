@@ -50,18 +50,18 @@ set skew_limit 80
 set insertion_limit 350
 
 # timing repair, in the constraints' ps. After the tree, setup is repaired
-# on placement parasitics with the margin that global routing took off the
-# worst paths in its trial (up to 85 ps, of which detailed routing gives
-# some back), since repair on the routed estimate is too slow at this size.
-set cts_setup_margin 50
+# on placement parasitics with a small margin, since global routing repairs
+# again on its own estimate. With 50 ps, r14's repair after the tree had not
+# ended after 20 minutes at -88 ps and 1,603 failing endpoints.
+set cts_setup_margin 10
 set setup_margin 20
 set hold_margin 10
 
-# At global route, hold is repaired on the placement estimate. In r10 a
-# margin of 10 ps there ended at -1.5 ps after extraction, so that repair
-# keeps 15 ps. Slew and capacitance keep 20% in hand for the same reason:
-# 57 pins were over their limits after extraction.
-set grt_hold_margin 15
+# At global route, setup, hold, slew and capacitance are repaired on the
+# routed estimate. Slew and capacitance keep 20% in hand, since r10 had 57
+# pins over their limits after extraction.
+set grt_setup_margin 5
+set grt_hold_margin 10
 set electrical_margin 20
 
 # Hold repair may use the kit's delay cells, which the flavour filter
@@ -72,6 +72,14 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # routing
 set layer_adjustment 0.25
 set detail_route_iterations 64
+
+# The ECO on extracted parasitics keeps 15% of slew and capacitance in hand
+# and a few ps of setup and hold. Register clock pins over 55 ps at SS get
+# a clock buffer of their own.
+set eco_electrical_margin 15
+set eco_setup_margin 3
+set eco_hold_margin 3
+set eco_clock_slew 55
 
 # fill, in every flavour, since the filler beside a cell takes its implant
 set fill_cells {}

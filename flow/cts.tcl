@@ -336,40 +336,6 @@ proc clone_driver {inst index} {
     $clone setPlacementStatus PLACED
 }
 
-proc hold_clock_slews {} {
-    for {set round 0} {$round < 6} {incr round} {
-        set over [slow_clock_pins]
-        if {![llength $over]} {
-            return
-        }
-        set drivers {}
-        foreach entry $over {
-            set driver [driver [[lindex $entry 0] getNet]]
-            if {$driver ne "NULL"} {
-                dict set drivers [$driver getName] $driver
-            }
-        }
-        set sized 0
-        set split 0
-        foreach driver [dict values $drivers] {
-            set master [[$driver getMaster] getName]
-            if {[dict exists $::clock_upsizes $master]} {
-                $driver swapMaster [[ord::get_db] findMaster [dict get $::clock_upsizes $master]]
-                incr sized
-            } elseif {$driver ne $::root && [llength [loads [output_net $driver]]] > 1} {
-                clone_driver $driver [incr ::clones]
-                incr split
-            }
-        }
-        puts "cts: [llength $over] clock pins over $::clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned"
-        if {!$sized && !$split} {
-            return
-        }
-        detailed_placement
-        estimate_parasitics -placement
-    }
-}
-
 proc add_buffer {master name location input} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $::block [string map {clkbuf clknet} $name]]
@@ -435,11 +401,55 @@ estimate_parasitics -placement
 # Every clock pin is held to the slew bar here, since the tree is not
 # rebuilt later. A driver with pins over it is sized up, and one at its
 # largest size is cloned, the clone taking the half of its loads that lies
-# on one side. The root is never cloned, since that would fork the trunk.
-# This is repeated once the SRAMs hang on the tree, and the stage stops if
-# a pin is still over the bar.
+# on one side, and one with a single load gets a repeater halfway. The root
+# is never cloned, since that would fork the trunk. This runs again once
+# the SRAMs hang on the tree, and the stage stops if that is not enough.
 set clones 0
-hold_clock_slews
+proc repair_clock_slew {} {
+    for {set round 0} {$round < 6} {incr round} {
+        set over [slow_clock_pins]
+        if {![llength $over]} {
+            break
+        }
+        set drivers {}
+        foreach entry $over {
+            set driver [driver [[lindex $entry 0] getNet]]
+            if {$driver ne "NULL"} {
+                dict set drivers [$driver getName] $driver
+            }
+        }
+        set sized 0
+        set split 0
+        foreach driver [dict values $drivers] {
+            set master [[$driver getMaster] getName]
+            if {[dict exists $::clock_upsizes $master]} {
+                $driver swapMaster [[ord::get_db] findMaster [dict get $::clock_upsizes $master]]
+                incr sized
+            } elseif {[llength [loads [output_net $driver]]] > 1} {
+                if {$driver ne $::root} {
+                    clone_driver $driver [incr ::clones]
+                    incr split
+                }
+            } else {
+                set load [lindex [loads [output_net $driver]] 0]
+                lassign [$driver getLocation] x y
+                lassign [pin_point $load] - load_x load_y
+                set net [add_buffer $::macro_clock_buffer clkbuf_repeater_[incr ::clones] \
+                    [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]] [output_net $driver]]
+                $load disconnect
+                $load connect $net
+                incr split
+            }
+        }
+        puts "cts: [llength $over] clock pins over $::clock_slew_limit ps, [dict size $drivers] drivers, $sized sized up, $split cloned or repeated"
+        if {!$sized && !$split} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+repair_clock_slew
 
 # The SRAMs are clocked ahead of the flops by the advance. Their inputs
 # have over 300 ps of setup slack and need 50 ps of hold, and their outputs
@@ -553,7 +563,7 @@ dict for {index chain} $chains {
     puts [format "cts: %s clocked at %.1f ps, target %.1f ps, the flops' median %.1f ps" [$macro getName] [latency [get_pins $pin]] $target $median]
 }
 
-hold_clock_slews
+repair_clock_slew
 set over [slow_clock_pins]
 set channel [open $reports_dir/cts_clock_slew.rpt w]
 puts $channel "[llength [clock_pins]] clock pins, [llength $over] over $clock_slew_limit ps at SS"
