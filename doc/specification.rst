@@ -719,9 +719,10 @@ Clock tree
 The clock enters on the south edge near the southwest corner. The trunk
 runs from the pin to the root buffer nearest the die center, through
 ``BUFx24`` cells spaced evenly on the line between the two and at most
-80 um apart, the first beside the pin. Below the root every register lies
-the same number of stages from the pin, and no delay buffers balance one
-branch against another. Every clock buffer and leaf gate is SLVT.
+80 um apart, the first beside the pin. Every register lies the same number
+of stages from the pin, except behind a leaf gate that the tree builder
+feeds from one level higher, and no delay buffers balance one branch
+against another. Every clock buffer and leaf gate is SLVT.
 
 The leaf stage is built first. The flops of each clock gate are cut into
 clusters of at most 20 flops within a box of 40 um in width plus height,
@@ -737,15 +738,16 @@ Every clock pin is held to 65 ps of slew at SS in the tree stage, on the
 placement estimate. Sign-off's bar of 60 ps at TT is about 75 ps at SS,
 and the leaf nets route on lower layers than the estimate assumes. A driver
 over the bar is sized up, a driver at its largest size is cloned and the
-clone takes half of its loads, and the stage stops if a pin is still over.
+clone takes half of its loads, or gets a repeater halfway if it has a
+single load, and the stage stops if a pin is still over.
 
 The trunk and every other clock net that clocks no register are routed on
 M6 and M7. The trunk takes a non-default rule of three times the minimum
-width on M7 and the minimum width on M6, with twice the minimum spacing on
-both. Twice the minimum width is not a legal M6 or M7 width in the kit's
-deck (rule M6.W.3). A wider M6 wire does not fit between the power grid's
-via stacks at the rails, and the router then leaves M6 for M4 and M5
-around each stack.
+width and twice the minimum spacing on M7, and the minimum width and
+spacing on M6. Twice the minimum width is not a legal M6 or M7 width in the
+kit's deck (rule M6.W.3). A wider or wider-spaced M6 wire does not fit
+between the power grid's via stacks at the rails, and the router then
+leaves M6 for M4 and M5 around each stack.
 
 The targets at SS are 80 ps of skew among the register clock pins and
 350 ps of insertion delay. The SRAMs are clocked 80 ps ahead of the flops'
@@ -753,6 +755,8 @@ median arrival, within 10 ps. Their inputs need 50 ps of hold and miss it by
 up to 18 ps with ideal clocks, while they have at least 360 ps of setup
 slack, and their outputs gain the 80 ps. Without the advance, hold repair
 put several buffers on each of some 2,000 SRAM input pins. Each SRAM's clock
-pins take a buffer of their own, fed from the nearest net of the buffer
-tree above the leaf stage that is early enough, with delay buffers at the
-feed to reach the target. The SRAM clock pins are therefore left out of the register skew.
+pins take a ``BUFx24`` of their own, fed from the nearest net of the
+buffer tree above the leaf stage that is early enough through a second
+``BUFx24`` at most 80 um from the pins, with delay buffers at the feed to
+reach the target. The SRAM clock pins are therefore left out of the
+register skew.

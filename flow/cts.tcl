@@ -305,8 +305,9 @@ proc slow_clock_pins {} {
     return $found
 }
 
-# a copy of a clock driver on the same inputs, which takes the half of its
-# loads on one side of their box
+# A copy of a clock driver on the same inputs, beside it, takes the half of
+# its loads on one side of their box. Placed among its loads instead, the
+# copy lengthened the net above, whose driver then needed a copy too.
 proc clone_driver {inst index} {
     set net [output_net $inst]
     set points [lmap iterm [loads $net] {pin_point $iterm}]
@@ -330,7 +331,9 @@ proc clone_driver {inst index} {
         [lindex $point 0] disconnect
         [lindex $point 0] connect $clone_net
     }
-    place_at $clone {*}[centroid $moved]
+    lassign [$inst getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
 }
 
 proc add_buffer {master name location input} {
@@ -398,9 +401,9 @@ estimate_parasitics -placement
 # Every clock pin is held to the slew bar here, since the tree is not
 # rebuilt later. A driver with pins over it is sized up, and one at its
 # largest size is cloned, the clone taking the half of its loads that lies
-# on one side, and one with a single load gets a repeater halfway. This
-# runs again once the SRAMs hang on the tree, and the stage stops if that
-# is not enough.
+# on one side, and one with a single load gets a repeater halfway. The root
+# is never cloned, since that would fork the trunk. This runs again once
+# the SRAMs hang on the tree, and the stage stops if that is not enough.
 set clones 0
 proc repair_clock_slew {} {
     for {set round 0} {$round < 6} {incr round} {
@@ -423,8 +426,10 @@ proc repair_clock_slew {} {
                 $driver swapMaster [[ord::get_db] findMaster [dict get $::clock_upsizes $master]]
                 incr sized
             } elseif {[llength [loads [output_net $driver]]] > 1} {
-                clone_driver $driver [incr ::clones]
-                incr split
+                if {$driver ne $::root} {
+                    clone_driver $driver [incr ::clones]
+                    incr split
+                }
             } else {
                 set load [lindex [loads [output_net $driver]] 0]
                 lassign [$driver getLocation] x y
@@ -509,7 +514,15 @@ dict for {macro pins} $macro_clocks {
             set start [list $x $y]
         }
     }
-    set feed [add_buffer $clock_buffer clkbuf_macro_feed_$index $start $nearest]
+    # a feed far from the pins moves toward them, to keep the slew at the
+    # pin buffer within the bar
+    lassign $start x y
+    set reach [expr {$trunk_span * $dbu}]
+    if {$nearest_distance > $reach} {
+        set x [expr {round($pin_x + ($x - $pin_x) * $reach / $nearest_distance)}]
+        set y [expr {round($pin_y + ($y - $pin_y) * $reach / $nearest_distance)}]
+    }
+    set feed [add_buffer $clock_root_buffer clkbuf_macro_feed_$index [list $x $y] $nearest]
     set last [add_buffer $macro_clock_buffer clkbuf_macro_$index [list $pin_x $pin_y] $feed]
     foreach iterm $pins {
         $iterm connect $last
