@@ -5,8 +5,12 @@ The plan was reviewed against the requirements before design work began.
 Each reviewer worked concrete cases through one class of failure: ordinary
 operation, limits, errors and mode changes, and the budgets. Every finding is
 listed with its failing case, the fix now in the specification, and the
-testbench run or flow run that covers it. Findings 8 to 10 come from a
-second review of the plan.
+testbench run or flow run that covers it. Findings 8 to 11 come from a
+second review of the plan. Findings 12 to 21 come from a review of the
+specification's sections on clock gating and the clock tree as built for
+run r14, by a reviewer who had only the requirements and those sections.
+Where a finding is still open, the last column says which run will settle
+it.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -72,3 +76,53 @@ second review of the plan.
      - none
      - No change. The second review worked this case through the plan, which already covers it: ``gn`` is clamped to 1 where it is not positive, ``R = 65535`` where ``sr = 0`` and ``F = 65535`` where ``g_uu = 0``, so both users of the pair get a zero estimate and every LLR is defined.
      - Bench run ``case=extremes``: slot 3 with user 5's column zero, a group of tags 20 and 21 on noise field 0 and one of tags 22 and 23 after a configuration with a nonzero noise field, bit-exact to the model. The same case runs slots 7, 2, 6 and 5 on noise field 0 with full-scale, equal or weak channels, and slot 0 on weak channels with noise field 1 and then 0.
+   * - 12
+     - The sections do not say what the port budgets count from. Counted from the clock pin, an LLR output with 500 ps of budget would leave the launching register, clocked up to 350 ps late, about 120 ps at SS.
+     - high
+     - Fixed in the specification (Clock tree): the budgets count from the mean clock arrival at the registers, as ``constraints/func.sdc`` sets them, so the insertion delay is not charged to the ports.
+     - Sign-off's slack check of the port paths in both modes at SS and FF, on the database of the next whole run. r14 was not judged by sign-off.
+   * - 13
+     - "Fed from the net of the nearest leaf gate" can be read as the gate's output, which would clock ungated registers through an unrelated enable.
+     - high
+     - Fixed in the wording: the leaf buffers of the ungated registers take the clock input net of the nearest leaf gate, as ``flow/cts.tcl`` connects them.
+     - Equivalence of the final netlist to the synthesized one and gate simulation of every bench run, in the next whole sign-off run.
+   * - 14
+     - Skew is held only by an equal number of stages, and the leaf gates fed a level higher, the repeaters and clones of the slew repair and the SRAM feeds each break that balance without a measure.
+     - high
+     - Open. The tree stage reports the spread of the flops' clock latency (r14: 313.4 to 365.3 ps at SS on the placement estimate), but not for each kind of exception.
+     - ``make check-clock`` on the extracted database of the next full run, with register skew against 80 ps.
+   * - 15
+     - The integrator gets skew and insertion delay at SS only, with no FF figure, no statement of the stage at which they are measured, and no exact pin location.
+     - medium
+     - Partly answered in ``doc/integration.rst`` (insertion delay per corner from the r12 models, the pin's place and layer). The section itself still gives SS figures only.
+     - ``make check-clock`` after routing (SS) and the Liberty views of the next full run at SS and FF.
+   * - 16
+     - The SRAMs' 80 ps advance is set and checked at SS only, while hold is checked at FF, and the hold lost on the SRAM outputs is not discussed.
+     - medium
+     - No change. The advance is placed at SS by the tree stage; hold at FF on the SRAMs' inputs and outputs is part of sign-off's slack check. The SRAM views are typical only, so these figures are estimates.
+     - Sign-off's hold check at FF in both modes on the next whole run; r14's tree placed six of ten SRAMs more than 10 ps late of their target.
+   * - 17
+     - Chains are stitched by location with no lock-up latches, so a hop between leaf clusters carries their skew into a Q-to-SI path at FF, and the chains' inversion and the SRAMs' behaviour in shift are not stated.
+     - medium
+     - No change to the structure. Shift-mode hold at FF is in sign-off's slack check, and ``scripts/scan_chains.tcl`` traces each chain's inversion for the shift simulation. The SRAMs' behaviour in shift is not yet stated in the section.
+     - Sign-off's hold check in ``shift`` at FF and ``make scan-shift`` on the next full run.
+   * - 18
+     - One enable net now drives every clone of its gate, and the clock-gating check at a leaf gate is a stage tighter than a register path; the section gives no buffering rule for the enable nets.
+     - medium
+     - No change. The enable nets are buffered by the repair after the tree, which times the clock gates' enables; in the tree trial on r11's placement the worst paths after the tree were clone enables, repaired within its first iterations.
+     - Sign-off's slack check of the clock gates' enables at SS and FF on the next whole run.
+   * - 19
+     - The 60 ps clock slew bar at TT and its 65 ps counterpart at SS rest on a conversion, and the 65 ps is held on the placement estimate only.
+     - medium
+     - No change. The 60 ps at TT is the sign-off command's clocks check; after routing the ECO stage buffers every register clock pin over 55 ps at SS.
+     - Sign-off's clocks check on the next whole run.
+   * - 20
+     - The trunk's buffers are spaced along the diagonal, so the routed wire between two can be up to 1.4 times the spacing, with no rule for crossing an SRAM, and most non-leaf clock nets carry minimum width and spacing.
+     - medium
+     - Open. The trunk carries the ``clock_trunk`` rule (three times the width on M7, the minimum on M6, double spacing), the other non-leaf nets the tree builder's own rule.
+     - The trunk's routed layers and lengths in the detailed route of the next full run (``clock_trunk`` in ``signoff/pending``).
+   * - 21
+     - The section does not say whether the SLVT clock cells count in the 28% SLVT limit or whether leakage recovery may swap them after the tree is closed.
+     - low
+     - Fixed in the specification: leakage recovery leaves the clock cells SLVT (``flow/leakage.tcl`` skips the clock network), and they count in the Vt mix.
+     - The leakage stage's Vt report (``leakage_after.rpt``) of the next full run.

@@ -722,14 +722,18 @@ runs from the pin to the root buffer nearest the die center, through
 80 um apart, the first beside the pin. Every register lies the same number
 of stages from the pin, except behind a leaf gate that the tree builder
 feeds from one level higher, and no delay buffers balance one branch
-against another. Every clock buffer and leaf gate is SLVT.
+against another. Every clock buffer and leaf gate is SLVT. The port
+budgets of the constraints count from the mean clock arrival at the
+registers, so the insertion delay is not charged to the ports, and the
+top's tree balances its own flops to that mean. Leakage recovery leaves the
+clock cells SLVT, and they count in the Vt mix.
 
 The leaf stage is built first. The flops of each clock gate are cut into
 clusters of at most 20 flops within a box of 40 um in width plus height,
 and each cluster takes a clone of the gate (``ICGx5``) at its centroid. The
 ungated registers are cut in the same way and take a ``BUFx12`` for each
-cluster, fed from the net of the nearest leaf gate, so that they sit at the
-level of the gates. The tree builder then builds the levels between the
+cluster, fed from the clock input net of the nearest leaf gate, so that
+they sit at the level of the gates. The tree builder then builds the levels between the
 root and the leaf gates alone, of ``BUFx24`` cells, with clusters of at
 most 16 gates within 50 um at its lowest level. The nets behind the gates
 get no tree of their own.

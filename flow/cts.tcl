@@ -231,8 +231,8 @@ for {set index 0} {$index < $spans} {incr index} {
 }
 
 # The ungated registers take leaf buffers in clusters of the same size,
-# each fed from the net of the nearest leaf gate, so that they sit at the
-# gates' level.
+# each fed from the clock input net of the nearest leaf gate, so that they
+# sit at the gates' level.
 set leaf_buffers {}
 set index 0
 foreach cluster [partition $free_pins $leaf_cluster_size [expr {round($leaf_cluster_span * $dbu)}]] {
