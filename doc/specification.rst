@@ -574,6 +574,20 @@ accepts a transfer that the reset would lose. A reset discards every packet and 
 flight, including beats accepted in the three cycles before it takes
 effect. In ``test_mode`` the raw ``rst_n`` replaces the synchronized reset.
 
+Synthesis
+---------
+
+The design is synthesized flat. Each lane keeps its own registers: the
+flops of every lane are marked to be kept before the first merge and again
+after the register arrays are mapped to flops, so that no flop of one lane
+drives another lane in a separate quadrant. Without this, synthesis shared
+the equal delay registers of lanes 0, 2 and 3 with lane 1 (816 bits).
+Every gate that carries a synchronous reset, at a flop's input or in a
+clock gate's enable, is mapped in a run of its own after the rest of the
+logic, so that the reset stays a gate at the flop and cannot be folded
+into terms of the flop's own output, which a four-state simulation of the
+netlist could not resolve.
+
 Clock gating and scan
 ---------------------
 
