@@ -26,17 +26,6 @@ tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
 # minutes). The routed estimate reads setup and hold worse than extraction
 # (r11: -66.6 and -6.0 ps here against -34.2 and -0.4 ps after routing),
 # so the margins are small.
-# The incremental router stopped r14's repair with GRT-0229 (an edge's
-# usage wrapped to 65534), most likely on the trunk's rule, whose width now
-# differs by layer, so the rules are taken off for the session and put back
-# after it. The trunk keeps the routes of the first pass, made with them.
-set rules {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend rules $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
-    }
-}
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $grt_setup_margin
@@ -47,9 +36,6 @@ detailed_placement
 check_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -verbose
-foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
-}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/grt_setup.rpt
