@@ -18,12 +18,37 @@ foreach lib [concat $ss_libs $macro_libs] {
 # design
 read_slang -D SYNTHESIS --top $design {*}$rtl_files
 hierarchy -check -top $design
+
+# Each unit keeps its own reset register, the flop that its reset port
+# feeds, as seven of the eleven do in the RTL. Flat synthesis merged those of
+# the egress, the term unit, the demapper and the ingress into the solver's,
+# and the RTL proof then found no partner for them nor for any register that
+# they reset.
+yosys proc
+opt_clean
+select -assert-count 11 w:reset %a {%co1:+[D]} {t:$dff} %i
+setattr -set keep 1 w:reset %a {%co1:+[D]} {t:$dff} %i
+
+# Register arrays outside the lanes are made flops, one per word, before any
+# memory pass. The memory passes packed neighbouring words into one
+# (slot_jobs, the solver's v, w and shift arrays) and dropped constant bits
+# from the middle of a word (vm_pp_q), so the flops no longer had the names
+# of the RTL's registers and the proof paired them with the wrong ones.
+memory_collect
+memory_map {t:$mem*} $design/*.u_lane.* %d
+
+# The sequencer's issue index is the low part of the symbol read address.
+# Merged, the two were left without a partner in the flat RTL proof.
+setattr -set keep 1 w:u_seq.issue_index_q w:u_seq.sym_rd_addr_q %u {%ci1:+[Q]} {t:$*dff*} %i
+
 # State machines keep the RTL's encoding and their synchronous reset
 # (-nofsm). Recoded to one-hot, a state bit took its reset only through the
 # transition logic, which a four-state simulation of the netlist cannot
 # resolve from an unknown start (make xcheck: the term unit's operation
-# register stayed unknown through reset).
-set synth_args [list -top $design -flatten -booth -noabc -nofsm]
+# register stayed unknown through reset). No register is merged into a
+# register array's read port (-nordff), because memory_map brought such
+# registers back as unnamed copies, clocked from the address's sources.
+set synth_args [list -top $design -flatten -booth -noabc -nofsm -nordff]
 
 # Every lane keeps its own registers, so that no flop drives lanes placed in
 # separate quadrants. memory_map makes the flops of a register array without
@@ -36,6 +61,11 @@ opt_expr
 opt_clean
 opt_dff {*}$lane_registers
 setattr -set keep 1 {*}$lane_registers
+
+# wreduce removes the top bits of a flop that repeat its sign, keep or not,
+# and fill_word_q's top three bits are the same sign bit, so its flops are
+# made single bits first. The RTL proof found no partner for the two removed.
+simplemap w:*.u_lane.fill_word_q {%ci1:+[Q]} {t:$*dff*} %i
 synth {*}$synth_args -run :fine
 opt -fast -full
 memory_map
@@ -60,8 +90,11 @@ opt_clean
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # register names for equivalence
+# opt -purge writes some flops again as new cells under private names, so
+# they are named a second time after it.
 yosys rename -wire {t:$_*DFF*}
 opt -purge
+yosys rename -wire {t:$_*DFF*}
 
 # reset gates
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFFE_PP_} x
@@ -95,6 +128,7 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
 # reports and netlist
+select -assert-none {t:*DFF*} {c:$*} %i
 tee -o $build_dir/reports/synth_check.rpt check -assert -mapped
 tee -o $build_dir/reports/synth_stat.rpt stat {*}$lib_args
 write_verilog -noexpr -noattr -nohex -nodec $build_dir/1_synth.v
