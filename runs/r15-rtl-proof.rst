@@ -158,3 +158,164 @@ separate work on ``flow/synth.tcl``. The units ``mud_ingress``,
 ``mud_terms``, ``mud_solver``, ``mud_demap`` and ``mud_reduce`` were not
 run alone. The trial netlists and the check's folders are in a scratch
 build folder.
+
+Fix on the script of 3686faf
+----------------------------
+
+The trials below ran the ``flow/synth.tcl`` of 3686faf (lane registers
+kept, reset gates mapped in their own ABC run) with the changes named, and
+were judged like those above. They are named by letter. Trial d is the
+script committed with this section.
+
+Cause
+~~~~~
+
+Trial a is the fifth trial above (trial 3 with ``rename -wire`` repeated
+after ``opt -purge``) on the script of 3686faf. Its check ended with the
+figures that the fifth trial reached on the older script (551 registers,
+8 SRAM inputs, 42 RTL registers alone), and its ``points.txt`` traces to
+three places where the netlist holds the right logic under names that the
+proof pairs wrongly.
+
+- ``u_ingress.slot_jobs``: the eight 5-bit counters are all written in one
+  cycle, and ``memory_share`` packed them into two 20-bit words. The flops
+  were named ``slot_jobs[0][0]`` to ``slot_jobs[1][19]``, so the netlist's
+  ``slot_jobs[1][4:0]`` (the counter of slot 4) was paired with the RTL's
+  counter of slot 1, and slots 2 to 7 had no partner. The parser state,
+  the head beat, the input store and the packet fields depend on the slot
+  counts, so they differ as well.
+- ``u_solver.vm_pp_q``: ``opt_mem`` removed four constant bits (70, 71, 94
+  and 95) of each 96-bit word, so the flops of bits 72 to 93 took the names
+  of bits 70 to 91. These differ, bits 92 and 93 have no partner, and
+  ``out_delta_q`` and ``out_estimate_q`` follow.
+- ``fill_word_q[31:30]`` of each lane: the top three bits of the register
+  take the same sign bit, and ``wreduce`` replaces the top two by bit 29.
+  It does so on a kept flop too (a six-bit register alone, with ``keep``,
+  loses two bits the same way). The resid SRAM's ``wdata_in[30]`` and
+  ``[31]`` then come from an RTL register without a partner.
+
+Without every flip-flop kept (trial b), the proof also lacks the registers
+that flat synthesis merges with an equal one: ``u_seq.issue_index_q`` with
+the low bits of ``sym_rd_addr_q`` (which makes the symbol SRAM's
+``addr_in[3:0]`` differ), and further ones in the solver and the demapper.
+The memory passes pack the solver's ``v_q``, ``w_q``, ``shift_*`` and
+``vm_*`` arrays in the same way as ``slot_jobs``.
+
+Fix
+~~~
+
+The committed script is trial d. It takes the unit resets, ``-nordff``
+and the second ``rename -wire`` from trial a, keeps two more registers in
+place of every flip-flop, and maps the arrays early:
+
+- the eleven unit reset registers get ``keep`` after ``proc``;
+- the register arrays outside the lanes are mapped to flip-flops, one per
+  word, by ``memory_map`` before any memory pass, so that no word is packed
+  or loses bits;
+- ``u_seq.issue_index_q`` and ``u_seq.sym_rd_addr_q`` get ``keep``;
+- the flops of ``fill_word_q`` are split into single bits (``simplemap``)
+  after the lanes' ``keep``, which ``wreduce`` does not touch;
+- ``synth -nordff``, and ``rename -wire`` again after ``opt -purge``, as
+  above (no flip-flop of the netlist has a private name, which the script
+  now asserts).
+
+Trial d passes::
+
+   PASS  rtl          7 of 7 items passed, 1623 s
+     pass registers: 15720 of 18364 registers' next states proved equal to the RTL
+     pass macros: 1089 of 1089 macro inputs proved equal to the RTL
+     pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+     note: not a full proof: 2644 of 55761 compare points rest on 20000 random cycles
+
+Most of the compare points that rest on the random runs are the lanes'
+partial products and accumulators and the solver's products
+(``adj_pp_q``, ``gs_pp_q``, ``vm_pp_q``).
+
+Trials
+~~~~~~
+
+Trial c mapped every register array early, the lanes' included, before
+the lanes' ``opt_dff`` and ``keep``. Its netlist has 272 of the lanes'
+1,088 ``delta_q`` flops, so the deltas were merged again. The cause was not
+traced and the trial was not checked. Trial d leaves the lanes' arrays to
+``memory_map`` after the lanes' ``keep``, as in 3686faf.
+Trial e is trial d with every flip-flop kept, and trial f is trial d with
+``keep`` also on the solver's ``gs_op_a_q``, ``gs_s_q`` and ``adj_pp_q``
+and on the demapper's ``distance_*``, ``offset_delta_q``,
+``magnitude_delta_q`` and ``u_weight.tag_*``, the registers that trial b
+left without a partner.
+
+The registers column gives those that differ or are unmatched, of all
+compared. The columns RTL alone and netlist alone count registers without
+a partner. Flops and cells are from ``synth_stat.rpt``, area in um2.
+
+.. table:: The rtl check on netlists of the script of 3686faf
+
+   ========  ======  =======  ======  ============  ===========  =========  =============  ========
+   netlist   flops   cells    area    registers     SRAM inputs  RTL alone  netlist alone  time (s)
+   ========  ======  =======  ======  ============  ===========  =========  =============  ========
+   3686faf   17,991  160,430  20,058  6,346/17,918  21           398        268            971
+   trial a   18,172  156,171  19,722  551/18,291    8            42         0              846
+   trial b   17,956  157,781  19,832  760/18,113    12           226        59             829
+   trial c   17,151  166,660  20,336  \-            \-           \-         \-             \-
+   trial d   17,975  163,619  20,345  0/18,364      0            16         0              1,623
+   trial e   18,180  164,128  20,438  888/16,900    32           1,434      1,192          1,829
+   trial f   18,082  165,566  20,570  0/18,376      0            0          0              1,555
+   ========  ======  =======  ======  ============  ===========  =========  =============  ========
+
+Against 3686faf, trial d has 16 flops fewer and 3,189 cells (2.0 %) and
+287 um2 of synthesized area more. Trial b differs from trial d only by the
+early mapping of the arrays, the ``keep`` on the two ``u_seq`` registers
+and the split of ``fill_word_q``, and has 5,838 cells fewer, so most of the
+added cells come with the early mapping. They were not traced further.
+
+Weaknesses
+~~~~~~~~~~
+
+- The lanes' arrays are still packed in trial d (``acc_i_q``, ``acc_q_q``,
+  ``operand_x_q``, ``operand_h_q`` and the partial products, two words in
+  one), unlike trials a and b. There the lower word keeps the RTL's names
+  and the upper word's names are new, and the check passes. In trial e,
+  with every flip-flop kept, the same packed words were not paired: most
+  of its registers without a partner are the lanes' partial products,
+  operands and accumulators. The pass of trial d therefore rests on a
+  pairing that a later change of the script can lose.
+- 16 bits of ``u_demap.distance_magnitude_q`` (bits 47 to 62) have no flop
+  of their own in trial d and are listed in ``points.txt`` as only in the
+  RTL, and the check passes with them. Trial f keeps them apart, at 107
+  flops and 1,947 cells more.
+- ``-nordff`` and the second ``rename -wire`` were not tried apart from the
+  other changes in this run.
+
+Not run
+~~~~~~~
+
+No trial of this section was taken through the back end, and none was
+judged by a whole sign-off run. ``equiv`` was not run. The trial scripts, netlists and the
+check's folders are in a scratch build folder. The checks run on trial d's
+netlist besides ``rtl`` are in the next section.
+
+Checks of the committed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make synth`` with the committed script writes a netlist identical to
+trial d's (``cmp``), so the rtl check above stands for it. The four-state
+check ran each case in its own folder
+(``make xcheck NETLIST=... CHECKS=... XCHECK_CASES=<case>``), and sign-off
+ran ``size`` and ``gatesim`` with a scratch configuration on the same
+netlist::
+
+   malformed     PASS no unknown control output in 5843 cycles after reset, 600 beats sent
+   reset         PASS no unknown control output in 808 cycles after reset, 312 beats sent
+   noise_change  PASS no unknown control output in 4022 cycles after reset, 600 beats sent
+   short_groups  PASS no unknown control output in 2403 cycles after reset, 468 beats sent
+   PASS  size    2 of 2 items passed, 75 s
+                 pass cells: 1.5687e+05 cells (at most 2.25e+05), buffers and ties aside; 150000 planned
+   PASS  gatesim 20 of 20 items passed, 1047 s
+
+The cycle counts of the four-state check equal those of the netlist of
+3686faf. Gate simulation ran the ten bench cases from three random start
+states and from ones, on ``files.synth`` and on ``files.odb``; both are
+the synthesized netlist here, so its second half repeats the first and
+says nothing of a layout. ``size`` ran with ``-j 1`` and ``gatesim`` with
+``-j 2`` beside two cases of the four-state check.
