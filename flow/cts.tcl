@@ -591,6 +591,13 @@ tee -file $summary -append {report_tns -min}
 
 write_db $build_dir/6_cts_tree.odb
 
+# The leaf gates' test enables hang on the scan_en nets, which the case
+# analysis of func hides from repair: r14's clones left 423 of them at up to
+# 782 ps of slew. The case analysis is lifted while those nets are buffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # timing repair at both corners, setup first
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_cells
