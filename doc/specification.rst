@@ -588,6 +588,14 @@ logic, so that the reset stays a gate at the flop and cannot be folded
 into terms of the flop's own output, which a four-state simulation of the
 netlist could not resolve.
 
+Every unit keeps its own reset register, and the sequencer's issue index
+is not merged with the symbol read address that repeats it. Register
+arrays outside the lanes become one flop per word before any memory pass,
+no register is folded into an array's read port, and the flops are named
+again after the last cleanup, so that every flop keeps the name of its RTL
+register. Merged or renamed flops had left the flat RTL proof without
+partners for thousands of registers (``runs/r15-rtl-proof.rst``).
+
 Clock gating and scan
 ---------------------
 

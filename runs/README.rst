@@ -23,6 +23,9 @@ reached. Records of the runs that decided something are beside this file.
    r11  3bb15bb  sign-off run     -11.6     -11.6     -0.5  0         0       28,841      ``r11-second-full-pass``
    r12  83111d3  sign-off run     -11.6     -11.6     -0.5  0         0       28,841      ``r12-router-patches``
    r13  a015fa5  ECO repair       \-        \-        \-    \-        \-      \-          ``r12-router-patches``
+   r13  536b500  routed ECO       +0.9      \-        -20   \-        0       \-          ``r13-routed-eco``
+   r14  59208a9  global route     -27.37    -647      +5.3  0         \-      28,835      ``r14-new-tree``
+   r15  8d2c01c  RTL proof        \-        \-        \-    \-        \-      \-          ``r15-rtl-proof``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -61,6 +64,19 @@ of them stopping with DRT-1231 on the SE pin of an untouched scan flop, so
 the row has no routed figure. They decided that the ECO needs the cause of
 those lost access points found before it joins the stage chain; they are
 recorded in ``r12-router-patches`` under "Routed ECO trial".
+
+The second r13 row is the routed ECO as stage ``9_eco`` (536b500) on
+r12's route, after the cause of DRT-1231 was found: its detailed route
+ended with no violation, setup at SS +0.9 ps and hold at FF -20.4 ps on
+its own extraction, the hold miss coming from a stale load that 536b500
+then fixed without routing again. Global-route repair on r11's tree is in
+the same record.
+
+Run r14 ran every stage from synthesis with the fixes of this round (new
+synthesis, M8/M9 mesh, rebuilt tree, repair at global route) into an
+empty build folder. Its figures are from the global-route stage's own
+estimate; it was not routed in detail nor judged by sign-off. Run r15 is a
+set of trial syntheses judged by ``signoff run --only rtl``.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

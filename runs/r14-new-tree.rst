@@ -1,5 +1,5 @@
 Run r14: new synthesis, M8/M9 mesh, rebuilt clock tree
-=====================================================
+======================================================
 
 r14 runs every stage from synthesis into an empty build folder, with
 NUM_THREADS=8 and 14 routing threads, on a machine shared with several
@@ -92,3 +92,87 @@ and the whole repair, with hold and legalization, took 21 minutes: setup
 The worst path after the tree ran from the ``m_axis_tready`` port through
 RVT logic to the egress's drain registers, whose leaf is 61 ps earlier
 than the reference register of the port budget.
+
+Four-state check
+----------------
+
+``make xcheck`` on r14's synthesized netlist, each case in a run of its
+own (``XCHECK_CASES``) side by side, with the ingress stall limit of
+ea94b57 (8,000 cycles, since the RTL itself holds ``s_axis_tready`` low
+for up to 3,683 cycles in ``malformed``)::
+
+   PASS no unknown control output in 5843 cycles after reset, 600 beats sent   (malformed)
+   PASS no unknown control output in 4022 cycles after reset, 600 beats sent   (noise_change)
+   PASS no unknown control output in 2403 cycles after reset, 468 beats sent   (short_groups)
+   PASS no unknown control output in 808 cycles after reset, 312 beats sent    (reset)
+
+Three of these failed on r11's netlist. Four makes started together on one
+build folder raced on the synthesis stamp's temporary file, and three
+stopped at once (``mv: cannot stat 'build/mud/1_synth.sha256.new'``);
+started a few seconds apart they ran. Stage stamps are not safe against
+makes run side by side on one folder.
+
+Tree trials on r11's placement
+------------------------------
+
+Before r14, the new tree stage was tried on r11's placement with the
+placement estimate at SS. Those trials gave a flop latency spread of
+57.5 ps with the latest flop at 361.6 ps (r11's tree on the same estimate:
+93.9 and 434.6 ps), no register clock pin over 75 ps at SS, and 257 clock
+buffers against r11's 3,577. A trial detailed route of the trunk nets
+alone, with every other net removed and the trunk's rule keeping the
+minimum width on M6, laid 0.3, 2.5 and 0.6 um of them on M4 (r11's full
+route: 21.7 and 17.1 um). Setup repair after such a tree with the old
+50 ps margin ran for 43 minutes with 2 threads, about 1.1 s an endpoint,
+and hold repair had not ended after 14 minutes.
+
+The tree stage as merged in cac8795 (the root never cloned, clones placed
+beside their driver) was run once more on r14's placement in a scratch
+folder with 4 threads: no clock pin over 65 ps of 19,624, flops' median
+331.3 ps, the SRAMs from 258.5 to 265.7 ps against a target of 251.3 ps.
+
+Global route
+------------
+
+The global-route stage of 860b345 routed r14's tree with no overflow
+(24.40% of the resources, 1,223,722 um), read -74.6 ps of setup at SS and
++2.95 ps of hold at FF on the routes' estimate, repaired slew and
+capacitance (262 and 17 violations, 457 buffers in 214 nets), and stopped
+at its first setup move inside the incremental session::
+
+   [INFO RSZ-0094] Found 716 endpoints with setup violations.
+          0* | ... |  -74.636 |    -8904.1 |    -8778.0 |    716 | g_lane\[2\].u_lane.acc_i_q\[0\]\[28\]$_DFF_P_/D
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (119, 111) usage=65534 limit=3400
+   Error: grt.tcl, 31 GRT-0229
+
+The usage wrapped below zero. A second attempt with the clock nets'
+non-default rules taken off for the session (1aded9e, reverted in 0416ff4)
+stopped at the same edge, so the trunk's rule is not the cause. The edge
+lies at about (68, 63.5) um, among the solver's ordinary logic cells,
+with no macro, blockage or clock cell near it. The same stage ran through
+on r11's tree (``r13-routed-eco``). The cause is not found.
+
+A third attempt repaired without the incremental session: the nets that
+the repair changed took placement estimates (``est::set_parasitics_src
+placement``), every other net kept its routed values, and a fresh global
+route followed the repair. It ran through in 20 minutes::
+
+   [INFO RSZ-0094] Found 716 endpoints with setup violations.
+       final | ... |    5.024 |    -1690.9 |        0.0 |      0 | u_solver.adj_pp_q\[1\]\[210\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 434 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 434 hold buffers.
+
+.. table:: Global route of r14, SS setup and FF hold on the routes' estimate
+
+   ===========================  =========  =========  =========  ========  ==========
+   point                        setup WNS  setup TNS  hold WNS   overflow  area (um2)
+   ===========================  =========  =========  =========  ========  ==========
+   before repair                -74.73     -9,657     +2.95      0         28,716
+   after one round and reroute  -27.37     -647       +5.33      0         28,835
+   ===========================  =========  =========  =========  ========  ==========
+
+The fresh route took back most of what the repair's placement estimates
+had promised (+5.0 ps), and left slew violators in
+``grt_electrical.rpt``; the worst path after it runs from lane 2's
+product registers (``partial_low_q[0][68]``) to its accumulator. The stage
+now repairs in two such rounds (``grt_repair_rounds``).

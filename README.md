@@ -10,7 +10,7 @@ channel estimates, samples and configuration in, and LLRs out.
 
 ![placed layout](runs/layout.png)
 
-The picture is the final database of run r12, drawn by `scripts/layout_png.py` from `build/mud/final.def`: the ten SRAMs, with M1 to M5 over the cells.
+The picture is the final database of run r12, drawn by `scripts/layout_png.py` from `build/mud/final.def` (`make picture`): the ten SRAMs, the standard cells coloured by unit and the clock trunk. Registers carry their unit in their names; the cells that synthesis flattened take the unit of most of their neighbours, so their colour is an inference.
 
 ## Targets and results
 
@@ -26,101 +26,123 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (passes) | de3d975, `signoff run --only coverage,mutants` |
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func, 1 of 35,252 endpoints | 83111d3, r12 sign-off run |
 | hold at FF | no violation | -0.47 ps at 1 endpoint in func and shift | 83111d3, r12 sign-off run |
-| cells | about 50,000 planned, sign-off setting 150,000 | 152,639 synthesized, 154,389 placed, 171,345 after the tree and repair (taps and fill aside) | 3bb15bb, r11 |
-| outline | 3:2, long side horizontal, 53% at start | 278.64 x 185.76 um, 53.1% at the floorplan, 53% placed, 58% after global route | f752268, r02; 3bb15bb, r11 |
+| cells | about 50,000 planned, sign-off setting 150,000 | 160,430 synthesized (17,991 flops), 162,165 placed (taps aside), 28,716 um2 after the tree and repair | 2ce9c05 and 59208a9, r14 |
+| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2), 53.1% at the floorplan; 55% placed and 58% after the tree in r14 | f752268, r02; 2ce9c05, r14 |
 | scan | 20 balanced chains | 20 chains of 858 or 859 flops, all 17,167 flops on a chain (`make check-floorplan`) | 3bb15bb, r11 |
-| skew and insertion delay | 80 ps and 350 ps | registers 95.4 ps, insertion 416.1 ps; SRAMs 80 ps ahead, one of ten 10.1 ps off (`make check-clock`) | bc4612a, r12 (r11's tree) |
+| skew and insertion delay | 80 ps and 350 ps | registers 95.4 ps, insertion 416.1 ps; SRAMs 80 ps ahead, one of ten 10.1 ps off (`make check-clock`, bc4612a, r12 on r11's tree). The rebuilt tree of r14: flops from 313.4 to 365.3 ps at SS, a spread of 51.9 ps, on the tree stage's placement estimate, not extracted | 7be0144, r14 |
 | routing | no overflow, no violation | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations (3bb15bb, r11); sign-off's routing check passes, 952,752 um of signal wire | 83111d3, r12 sign-off run |
 | Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 13.81%, LVT 25.48%, RVT 60.71% (leakage recovery's report) | bc4612a, r12 |
 | leakage at TT | reported | 493.1 uW in standard cells (665.1 before leakage recovery), 1,782 uW with SRAMs and taps (estimates: the SRAM views are typical only) | bc4612a, r12 |
 | scan shift | every chain | 20 chains of the final netlist shift, 923 cycles (`make scan-shift`) | bc4612a, r12 |
 | static IR drop | 3% per rail | VDD 1.71% (12.0 mV), VSS 1.48% (10.4 mV) on the workload's power; an estimate, the SRAM views being typical only | 83111d3, r12 sign-off run |
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items; the kit deck on 107 of 532 windows, the GDS holding every shape of the database); LVS passes (7 of 7 items: every pin and port on its net, traced through metal and vias, since the kit has no LVS deck); no antenna rules in the kit | 83111d3, r12 sign-off run |
-| RTL proof | final netlist equal to the RTL | fails: 6,658 of 17,640 registers differ or have no partner | 83111d3, r12 sign-off run |
-| four-state check | no control output unknown after reset | `reset` passes; `malformed`, `noise_change`, `short_groups` fail when the first result drains (`make xcheck`) | cbe55cd, synthesized netlist of r11 |
+| RTL proof | final netlist equal to the RTL | r12's final netlist fails: 6,658 of 17,640 registers differ or have no partner (83111d3, r12 sign-off run). The synthesized netlist of 19e6bf5 passes `signoff run --only rtl` (r15); no layout of it yet | 19e6bf5, r15 |
+| four-state check | no control output unknown after reset | all four cases pass with no control output unknown: `malformed` over 5,843 cycles after reset, `noise_change` 4,022, `short_groups` 2,403 and `reset` 808 (`make xcheck`, one case a run, side by side) | 2ce9c05, synthesized netlist of r14 |
 | clock slew | 60 ps at TT | 18 of 17,167 register clock pins over, worst 136.25 ps | 83111d3, r12 sign-off run |
 | slew | 320 ps at SS | 14 pins over, worst 358.5 ps | 83111d3, r12 sign-off run |
 | power | reported | 108.4 mW at TT on the workload, 63.7 of it in the SRAMs (estimate: typical-only SRAM views) | 83111d3, r12 sign-off run |
-| CI | passes from a fresh clone | 6 of 6 steps, 2,801 s with 4 threads (the landing of d244f04 then passed in 2,835 s) | de3d975, `.ci/run` |
+| power grid | M8 and M9 | one mesh of horizontal M8 and vertical M9 straps over the whole core, the SRAM grids joining it (`check_power_grid` clean); static drop not yet measured on it by a whole sign-off run | 603e76c, r14 |
+| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 1,842 s with 4 threads on a shared machine, the flow through global placement (3,765 s before, through detailed placement) | 1192e8d, `.ci/run` |
+| `make signoff` | one command from a clean checkout, at most 6 hours | not run as one command; its parts are timed below (about 8 hours in all) | r12, r14 |
 
 
 ## Status
 
-The design is not signed off. The whole sign-off run on run r12
-(`runs/r12-router-patches.rst`, commit 83111d3) ended with
+The design is not signed off. The last whole sign-off run is the one on
+run r12 (`runs/r12-router-patches.rst`, commit 83111d3), which ended with
 
     SIGNOFF OPEN mud (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and wrote `runs/signoff.csv`. r12 is r11's routed database taken through
-the ECO, leakage and final stages again after two flow fixes of bc4612a:
-the ECO's parasitic extraction had removed the router's patches from the
-database (276,088 of them), which was behind r11's routing markers and its
-V1.M2.EN.2 and corner-spacing DRC markers; and KLayout's DEF reader had
-dropped 27 short M2 stubs from the GDS. With both fixed, routing, drc and
-lvs pass.
+and wrote `runs/signoff.csv`. Its misses stand in `signoff/pending` with
+their figures: setup at SS by 11.6 ps at one endpoint of the solver's
+partial products, hold at FF by 0.47 ps at one scan flop, 14 pins over
+the slew limit, 18 register clock pins over the clock slew bar, and the
+RTL proof.
 
-- **Timing (sign-off):** setup at SS misses by 11.6 ps at one endpoint in
-  the solver's partial products, whose cells are all SLVT; hold at FF
-  misses by 0.47 ps at one scan flop behind two RVT cells. Both need new
-  cells and wires, which the ECO, limited to flavour swaps, does not make.
-- **Electrical:** 14 pins over the 320 ps slew limit at SS, the worst at
-  358.5 ps; clock slew at TT over 60 ps at 18 register clock pins, the
-  reset synchronizer worst (136.25 ps, on a net of the tree's second
-  level).
-- **Routed ECO:** `flow/reroute.tcl`, not yet in the stage chain, repairs
-  these with new cells (on the flow's extraction: setup +3.0 ps, hold
-  +3.3 ps, 8 clock buffers for 41 slow clock pins; these are estimates
-  before routing, not results), but in three of six trials (r13 in
-  `runs/README.rst`) its detailed route stopped with DRT-1231 on the SE
-  pin of a scan flop that the ECO does not touch; the retry, which routes
-  that pin's net again, passed the first such pin and stopped at another.
-  It has not produced a database.
-- **RTL proof:** the proof of the netlist against the RTL fails already
-  on the synthesized netlist, with thousands of registers unmatched or
-  differing; cause not found.
-- **Clock tree:** it misses its own targets, with 95.4 ps of register skew
-  and 416.1 ps of insertion delay.
-- **Four-state check:** the case `reset` passes; three cases fail once the
-  first result drains, from four-state pessimism at one egress counter.
+Run r14 (`runs/r14-new-tree.rst`) takes the flow's fixes since then
+through a full run from synthesis. It reached global route, where the
+router stopped twice inside the incremental repair session (GRT-0229, an
+edge's usage wrapping below zero); repaired without that session, it
+routed with no overflow, setup at -27.4 ps and hold at +5.3 ps on the
+routes' estimate. It was not routed in detail nor judged by sign-off.
 
-Closed, with the figures above: bit-exact LLRs and throughput on the
-bench, coverage and mutants, gate simulation and equivalence of the final
-netlist, structure and clock-domain crossings, scan chains and scan shift,
-placement, macros, power grid connectivity, IR drop, power, the
-constraints' checks (sdc, constrained, exceptions, corners, parasitics),
-routing (congestion and sign-off's routing check), DRC, LVS, the Vt mix,
-and CI.
+- **Synthesis (r14's netlist, before the RTL proof's fix):** synchronous
+  resets are mapped apart from the rest of the
+  logic, so that the four-state check no longer meets a reset folded into
+  reconvergent logic (all four of its cases now pass), and every lane keeps its own
+  registers (816 delay bits of three lanes had been merged into lane 1's).
+- **Power grid:** one mesh of M8 and M9 straps over the whole core, with
+  the SRAM grids joined to it, as planned.
+- **Clock tree:** every clock gate is cloned for each leaf cluster of its
+  registers, and the ungated registers take leaf buffers at the same
+  level, so that every register lies the same number of stages from the
+  pin and no delay buffers balance one branch against another. The tree
+  stage holds every clock pin to 65 ps at SS. On its placement estimate
+  the flops' clock latency spreads over 51.9 ps (r11: 92.4 ps), the
+  latest at 365.3 ps.
+- **Repair at global route:** setup, hold, slew and capacitance are
+  repaired on the global routes' estimate, in rounds each followed by a
+  fresh route, since the incremental session failed on r14. On r11's
+  tree the incremental version reached -0.15 ps (r11's stage: -66.6 ps).
+- **Routed ECO:** stage `9_eco` repairs the routed database with new
+  cells and routes their nets again. The DRT-1231 stops of the earlier
+  trials came from wires that end exactly on the edge of a tile of the
+  router's first pass on top of a pin, with every access point beyond it;
+  such nets now lose their wires first (`runs/r13-routed-eco.rst`). A
+  trial on r11's route ended with no routing violation and setup at
+  +0.9 ps, but hold at -20.4 ps from a stale extracted load; the fix is in
+  the stage and has not been routed.
+- **Leakage recovery:** a batch goes back whole only if the worst slack
+  falls by more than 0.5 ps; a trial on r12's ECO database ended at 11.06%
+  SLVT (13.81% in r12).
 
-Open, each a row of `signoff/pending` with its figure and cause: the RTL
-proof, slack, clock slew, electrical, register skew, insertion delay, the
-clock trunk's layers, the plan's M8 and M9 grid and the four-state check.
+Still open, besides the sign-off misses above:
 
-The synthesized design is three times the planned 50,000 cells. At the
-first full-size synthesis its 149,567 logic cells stood just below the
-sign-off size bar of 150,000 (r02; r11's netlist of 152,639 cells passes
-the size check), and the outline was sized from that synthesis, so the die is 278.64 x 185.76 um and
-not the planned 190 x 127 um (`runs/r02-first-placement.rst`).
+- **RTL proof:** the flat proof failed because synthesis merged
+  registers of different units, packed register arrays and trimmed bits
+  in its memory passes, and renamed flops in a cleanup, so that flops no
+  longer bore their RTL registers' names. The synthesis of 19e6bf5 keeps
+  them apart and named, and its netlist passes the rtl check, the
+  four-state check, size and gate simulation (`runs/r15-rtl-proof.rst`);
+  it adds 3,189 cells (2%). No layout of it has been made.
+- **Setup structure:** the product registers of lane 3's multiplier sit
+  73 um from the gates that drive them, beside the accumulator, which
+  causes the worst setup path whatever the cells' flavour.
+- **Clock targets:** insertion delay and skew after routing, the SRAMs'
+  advance (six of ten more than 10 ps late in r14's tree stage) and the
+  trunk's layers are not yet measured on r14.
+- **Scan enable after the tree:** the cloned leaf gates' test enables
+  hang on the `scan_en` nets, which the functional case analysis hides
+  from repair; r14's global route read 423 of them over the slew limit,
+  at up to 782 ps. The tree stage now buffers those nets with the case
+  analysis lifted; that change has not been run through a stage.
+- **Views:** the committed views are r12's, so `rebuilt` fails until the
+  closing run's views are committed.
 
-The RTL was frozen at commit 979f5fb. It has changed once since, at
-commit de3d975, for a failing test: the four-state check (`make xcheck`)
-showed `s_axis_tready` unknown after a configuration packet for a slot
-without a channel, which started a terms job on Gram words never written.
-Such a packet now only stores the slot's noise field and modulations
-(`doc/specification.rst`, Gram frame; `doc/interface.rst`, outcomes).
-The same commit synthesizes state machines in their RTL encoding. The
-outline in use is unchanged: die 278.64 x 185.76 um, core 274.32 x
-181.44 um, 53.1% utilization at the floorplan. A later RTL change needs a
-reason from a report, a review or a failing test.
+`make signoff` was not run as one command. Its parts, from r14 on a
+machine shared with other runs (NUM_THREADS=8, 14 routing threads):
+synthesis 10 minutes, floorplan 1, power grid 7, scan 1, placement 29,
+tree 20 and its repair 22, global route 20 with one repair round. From trials: the routed ECO about
+85 minutes with 6 threads when it changes cells, leakage recovery 34,
+fill and GDS 5, views 17. The whole sign-off run on r12 took 3 hours 12
+minutes at `-j 14`, its six timing sessions running one after another.
+The sum is about 8 hours, more than the 6-hour target and more than a
+session, so the closing run needs the flow's time cut further: the
+detailed route and the routed ECO's second pin-access pass are the
+largest parts.
 
-CI (`.ci/run`) took 2,801 s from a fresh clone of de3d975 with an empty
-build folder and 4 threads, beside the back end of r11, with all six steps
-passing. CI does not run the back end. `make signoff` was not timed as one
-command. In r11 its parts ran from an empty build folder as `make place`,
-`make final views` and the sign-off run: synthesis 6 minutes, floorplan to
-placement 28, clock tree 60, global route 18, detailed route 72 with 14
-threads, ECO 7, leakage recovery 36, fill and GDS 4, views 11, about 4 hours
-before the sign-off run. The whole sign-off run on r12 took 3 hours 12
-minutes with `-j 14`, its routing check the last to end.
+The synthesized design is three times the planned 50,000 cells; the
+specification's size setting is corrected to 150,000, and the outline,
+sized from the first full-size synthesis, is 278.64 x 185.76 um
+(`runs/r02-first-placement.rst`). The RTL was frozen at commit 979f5fb and
+has changed once since, at de3d975, for a failing four-state test.
+
+CI (`.ci/run`) runs the sources' sign-off (lock, design, bench, coverage,
+mutants) beside the flow through global placement, then the early
+sign-off on a legalized copy of that database and the floorplan and scan
+check side by side. From an empty build folder with 4 threads on a shared
+machine it took 1,842 s (1192e8d); synthesis, the power grid stage and the
+early sign-off are most of it.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
@@ -132,6 +154,8 @@ hierarchy does not apply.
 | `doc/specification.rst` | algorithm, schedule, number formats, memories, unit boundaries, reset, scan, floorplan |
 | `doc/interface.rst` | ports, packet formats, LLR output, ordering and hazards, reset |
 | `doc/design_review.rst` | review findings and the runs that cover them |
+| `doc/integration.rst` | views, pins, clock, reset, scan, power and port timing for the chip top |
+| `views/` | committed abstract, timing models and constraints (generated by `make views`) |
 | `tests/README.rst`, `tests/cases/README.rst` | testbench runs and vector format |
 | `runs/README.rst` | table of runs and a record of each run that decided something |
 
@@ -146,9 +170,10 @@ platform is taken from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan replacement and placement into `build/mud/` |
-| `make cts grt route eco leakage final views` | the back-end stages in order, each from the one before: clock tree, global route with hold repair, detailed route, ECO on extracted parasitics, leakage recovery, fill with the final database, DEF and GDS, and the abstract and timing views |
-| `make signoff` | everything to GDS and views, then `signoff run signoff/mud.toml` and the project's own checks |
+| `make gpl` | synthesis, floorplan, power grid, scan replacement, global placement and scan stitching into `build/mud/` |
+| `make place` | the same, then repair and detailed placement |
+| `make cts grt route eco leakage final views` | the back-end stages in order, each from the one before: clock tree, global route with repair, detailed route, routed ECO on extracted parasitics, leakage recovery, fill with the final database, DEF and GDS, and the hand-off views |
+| `make signoff` | everything to GDS and views, then `signoff run signoff/mud.toml --record` and the project's own checks side by side |
 | `make own-checks` | `check-floorplan`, `check-clock` (skew, insertion delay, SRAM clock advance), `check-vt` (Vt mix and leakage at TT), `scan-shift` (every chain of the final netlist) and `xcheck` (four-state simulation of the synthesized netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -f ci.mk model-check check-cases` | model self-test, widths against floating-point descent, vectors up to date |
