@@ -115,7 +115,9 @@ Still open, besides the sign-off misses above:
   hang on the `scan_en` nets, which the functional case analysis hides
   from repair; r14's global route read 423 of them over the slew limit,
   at up to 782 ps. The tree stage now buffers those nets with the case
-  analysis lifted; that change has not been run through a stage.
+  analysis lifted; the same commands on r14's tree database took its
+  slew violations from 739 to 0 on the placement estimate, but no stage
+  has run with them yet.
 - **Views:** the committed views are r12's, so `rebuilt` fails until the
   closing run's views are committed.
 
