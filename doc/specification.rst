@@ -706,12 +706,21 @@ straps join its M4 supply stripes to the M8 straps of the mesh, through
 arrays of at most two rows at a cut pitch of 0.078 um, which keep the V6
 cuts 45 nm apart and the M6 pads below the 0.64 um that M6 allows.
 
-The chains are stitched after global placement. The flops are sorted by x
-and cut into 20 vertical strips of equal count, to within one flop. Chain
-``i`` takes strip ``i`` from the west, enters it from ``scan_in[i]``, runs
-north through the western half of the strip and south through the eastern
-half, and leaves at ``scan_out[i]``. The last flop of a chain is never the
-first stage of the reset synchronizer.
+After global placement, a register whose D pin lies 20 um or more from
+the cell that drives it is moved onto that cell when the path into the
+register has less than 50 ps of setup slack at SS on the placement
+estimate and the path out of it has at least 100 ps more. Without the
+move, the placer pulls a multiplier's product register toward the adder
+behind it, which holds most of the register's pins, and the long wire
+lies on the path with less slack. Legalization then places each moved
+register beside its driver.
+
+The chains are stitched after the registers have been moved. The flops are
+sorted by x and cut into 20 vertical strips of equal count, to within one
+flop. Chain ``i`` takes strip ``i`` from the west, enters it from
+``scan_in[i]``, runs north through the western half of the strip and south
+through the eastern half, and leaves at ``scan_out[i]``. The last flop of
+a chain is never the first stage of the reset synchronizer.
 
 Clock tree
 ----------

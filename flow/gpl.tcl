@@ -12,6 +12,48 @@ repair_tie_fanout $tie_high_cell/$tie_high_pin
 
 global_placement -density $place_density
 
+# registers far from their D driver. The placer pulls a product register
+# toward the adder it feeds, which holds most of its pins, and so leaves
+# the long wire on the path into it, the one with less slack. Such a
+# register is moved onto its driver, before the chains are stitched in
+# the order of the registers' places.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set pulled 0
+set pulled_distance 0.0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    set net [$data getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] getType] ne "CORE"} {
+        continue
+    }
+    lassign [$data getAvgXY] found x y
+    lassign [$source getAvgXY] found source_x source_y
+    set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+    if {$distance < $register_pull_distance} {
+        continue
+    }
+    set name [$inst getName]
+    set data_slack [get_property [sta::find_pin $name/D] slack_max]
+    set output_slack [get_property [sta::find_pin $name/QN] slack_max]
+    if {"INF" in [list $data_slack $output_slack]} {
+        continue
+    }
+    if {$data_slack < $register_pull_slack && $output_slack - $data_slack >= $register_pull_margin} {
+        $inst setLocation {*}[[$source getInst] getLocation]
+        incr pulled
+        set pulled_distance [expr {$pulled_distance + $distance}]
+    }
+}
+puts [format "registers moved onto their D driver: %d, %.0f um of D wire" $pulled $pulled_distance]
+
 # scan chains: the flops are cut into vertical strips of equal count, one
 # chain a strip, which runs up its western half and down its eastern half
 set flops {}

@@ -35,6 +35,9 @@ set scan_chains 20
 
 # placement and routing
 set place_density 0.60
+set register_pull_distance 20.0
+set register_pull_slack 50
+set register_pull_margin 100
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
