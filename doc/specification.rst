@@ -711,7 +711,7 @@ the cell that drives it is moved onto that cell when the path into the
 register has less than 50 ps of setup slack at SS on the placement
 estimate and the path out of it has at least 100 ps more. Without the
 move, the placer pulls a multiplier's product register toward the adder
-behind it, which holds most of the register's pins, and the long wire
+behind it, where most pins of its nets lie, and the long wire
 lies on the path with less slack. Legalization then places each moved
 register beside its driver.
 
