@@ -150,7 +150,18 @@ the capture clock differs. Setup repair with ideal clocks stops at zero, so
 the multiplier that no longer needed the wire got fewer upsized cells. The
 gain shows on the wire that routing lengthens, not on this estimate.
 
-The worst endpoint of the stage is now a clock gate enable
+Setup repair after the tree, with the 10 ps margin of the current
+settings, ended above the margin on r16's tree::
+
+   0* | ... |  -95.030 |    -5732.8 |    -7949.3 |    693 | _297883__leaf23/ENA
+   final | ... |   10.062 |    -1739.2 |        0.0 |      0 | g_lane\[0\].u_lane.partial_low_q\[0\]\[21\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 482 instances: 136 up, 0 up match, 0 down, 346 VT
+   [INFO RSZ-0046] Found 8228 endpoints with hold violations.
+
+r14's repair on its tree was made with other settings, so the two are not
+compared.
+
+The worst endpoint of the stage before repair is now a clock gate enable
 (``_297883__leaf23/ENA``, -95.03 ps) where r14's was
 ``u_egress.drain_user_q[2]`` (-88.22 ps). The groups that lost most
 include ``gs_pp_q[0]``, whose registers did not move, so most of the
@@ -161,13 +172,13 @@ whole and helps the registers it targets.
 Not run
 -------
 
-The trial did not go past the tree stage, and its repair after the tree had
-not finished when this record was written, so no figure after repair exists.
-Global routing, detailed routing and sign-off were not run, so whether the
-routed path to ``gs_pp_q[3][33]`` now meets timing is not known. The
-reference placement was not taken through the tree again. r14's tree, made
-by the same ``flow/cts.tcl`` from an equal placement with 8 threads, stands
-in for it, and a second tree on each placement to measure the tree's own
-spread was not built. The scan chains were not simulated after the move, and
-no sign-off check ran on either placement. No value of the three settings
-other than 20 um, 50 ps and 100 ps was tried.
+The trial did not go past the tree stage, and its hold repair had not
+finished when this record was written, so no figure after the whole repair
+exists. Global routing, detailed routing and sign-off were not run, so
+whether the routed path to ``gs_pp_q[3][33]`` now meets timing is not known.
+The reference placement was not taken through the tree again. r14's tree,
+made by the same ``flow/cts.tcl`` from an equal placement with 8 threads,
+stands in for it, and a second tree on each placement to measure the tree's
+own spread was not built. The scan chains were not simulated after the move,
+and no sign-off check ran on either placement. No value of the three
+settings other than 20 um, 50 ps and 100 ps was tried.
