@@ -158,7 +158,10 @@ settings, ended above the margin on r16's tree::
    [INFO RSZ-0051] Resized 482 instances: 136 up, 0 up match, 0 down, 346 VT
    [INFO RSZ-0046] Found 8228 endpoints with hold violations.
 
-r14's repair on its tree was made with other settings, so the two are not
+Hold repair then inserted 7,040 buffers and left +0.47 ps of setup (at
+``u_ingress.input_store[2][54]``, a register that did not move) and +7.53 ps
+of hold, with 28,748 um2 of area. r14's repair on its tree was made with
+other settings (+9.92 ps, +7.08 ps, 28,716 um2), so the two are not
 compared.
 
 The worst endpoint of the stage before repair is now a clock gate enable
@@ -172,9 +175,7 @@ whole and helps the registers it targets.
 Not run
 -------
 
-The trial did not go past the tree stage, and its hold repair had not
-finished when this record was written, so no figure after the whole repair
-exists. Global routing, detailed routing and sign-off were not run, so
+The trial did not go past the tree stage. Global routing, detailed routing and sign-off were not run, so
 whether the routed path to ``gs_pp_q[3][33]`` now meets timing is not known.
 The reference placement was not taken through the tree again. r14's tree,
 made by the same ``flow/cts.tcl`` from an equal placement with 8 threads,
