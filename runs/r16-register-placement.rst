@@ -175,11 +175,12 @@ whole and helps the registers it targets.
 Not run
 -------
 
-The trial did not go past the tree stage. Global routing, detailed routing and sign-off were not run, so
-whether the routed path to ``gs_pp_q[3][33]`` now meets timing is not known.
-The reference placement was not taken through the tree again. r14's tree,
-made by the same ``flow/cts.tcl`` from an equal placement with 8 threads,
-stands in for it, and a second tree on each placement to measure the tree's
-own spread was not built. The scan chains were not simulated after the move,
-and no sign-off check ran on either placement. No value of the three
-settings other than 20 um, 50 ps and 100 ps was tried.
+The trial did not go past the tree stage. Global routing, detailed routing
+and sign-off were not run, so whether the routed path to ``gs_pp_q[3][33]``
+now meets timing is not known. The reference placement was not taken through
+the tree again. r14's tree, made by the same ``flow/cts.tcl`` from an equal
+placement with 8 threads, stands in for it, and a second tree on each
+placement to measure the tree's own spread was not built. The scan chains
+were not simulated after the move, and no sign-off check ran on either
+placement. No value of the three settings other than 20 um, 50 ps and 100 ps
+was tried.
