@@ -26,6 +26,7 @@ reached. Records of the runs that decided something are beside this file.
    r13  536b500  routed ECO       +0.9      \-        -20   \-        0       \-          ``r13-routed-eco``
    r14  59208a9  global route     -27.37    -647      +5.3  0         \-      28,835      ``r14-new-tree``
    r15  8d2c01c  RTL proof        \-        \-        \-    \-        \-      \-          ``r15-rtl-proof``
+   r16  f08b5c3  clock tree       -95.03    -7,949    \-    \-        \-      27,472      ``r16-register-placement``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -76,7 +77,10 @@ Run r14 ran every stage from synthesis with the fixes of this round (new
 synthesis, M8/M9 mesh, rebuilt tree, repair at global route) into an
 empty build folder. Its figures are from the global-route stage's own
 estimate; it was not routed in detail nor judged by sign-off. Run r15 is a
-set of trial syntheses judged by ``signoff run --only rtl``.
+set of trial syntheses judged by ``signoff run --only rtl``. Run r16
+is a trial of the placement stages with registers moved onto their D
+drivers after global placement; its row gives the tree stage's timing
+before repair, against r14's -88.22 ps and -6,693 ps.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

@@ -89,6 +89,9 @@ it ended in a few minutes::
 
 and the whole repair, with hold and legalization, took 21 minutes: setup
 +9.92 ps, hold +7.08 ps on the placement estimate, 28,716 um2 (58%).
+Hold repair found 8,226 failing endpoints at FF after the tree (-39.7 ps
+at worst) and inserted 7,252 hold buffers, a number that the next run's
+record must explain.
 The worst path after the tree ran from the ``m_axis_tready`` port through
 RVT logic to the egress's drain registers, whose leaf is 61 ps earlier
 than the reference register of the port budget.
