@@ -105,9 +105,15 @@ Still open, besides the sign-off misses above:
   them apart and named, and its netlist passes the rtl check, the
   four-state check, size and gate simulation (`runs/r15-rtl-proof.rst`);
   it adds 3,189 cells (2%). No layout of it has been made.
-- **Setup structure:** the product registers of lane 3's multiplier sit
+- **Setup structure:** the product registers of lane 3's multiplier sat
   73 um from the gates that drive them, beside the accumulator, which
-  causes the worst setup path whatever the cells' flavour.
+  caused the worst setup path whatever the cells' flavour. Global
+  placement now moves a register onto its D driver when the path into it
+  is short of slack and the path out has 100 ps more (f08b5c3). In a
+  trial to the tree (r16) those registers' median distance fell from 33
+  to 0.7 um and their worst slack from -16.2 to -3.7 ps, but the tree
+  stage's TNS went from -6,693 to -7,949 ps, which one tree per placement
+  cannot split between the move and the tree's clustering. Not routed.
 - **Clock targets:** insertion delay and skew after routing, the SRAMs'
   advance (six of ten more than 10 ps late in r14's tree stage) and the
   trunk's layers are not yet measured on r14.
