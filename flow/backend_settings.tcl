@@ -61,6 +61,7 @@ set hold_margin 10
 # routed estimate. Slew and capacitance keep 20% in hand, since r10 had 57
 # pins over their limits after extraction.
 set grt_setup_margin 5
+set grt_repair_rounds 1
 set grt_hold_margin 10
 set electrical_margin 20
 

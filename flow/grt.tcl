@@ -20,22 +20,31 @@ tee -file $reports_dir/grt_summary.rpt -append {report_tns -max}
 tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -min}
 tee -file $reports_dir/grt_summary.rpt -append {report_tns -min}
 
-# Repair on the global routes. Each change reroutes only its own nets
-# inside the incremental session, and repair_timing works on the failing
-# endpoints alone (r09's repair outside such a session made no pass in 20
-# minutes). The routed estimate reads setup and hold worse than extraction
-# (r11: -66.6 and -6.0 ps here against -34.2 and -0.4 ps after routing),
-# so the margins are small.
-global_route -start_incremental
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $grt_setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $grt_hold_margin
-set_dont_use $hold_cells
-detailed_placement
-check_placement
-global_connect
-global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -verbose
+# Repair on the global routes, in rounds each followed by a fresh route.
+# r14's repair inside an incremental session stopped twice at its first
+# move with GRT-0229 (an edge's usage wrapped to 65534), so the nets that a
+# round changes take placement estimates until the next route, and every
+# other net keeps its routed values. On r14 a second round took TNS from
+# -647 to -432 ps but setup from -27.4 to -31.2 ps, so one round is run.
+# The routed estimate reads setup and hold worse than extraction (r11:
+# -66.6 and -6.0 ps here against -34.2 and -0.4 ps after routing), so the
+# margins are small.
+for {set round 0} {$round < $grt_repair_rounds} {incr round} {
+    est::set_parasitics_src placement
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_timing -setup -setup_margin $grt_setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $grt_hold_margin
+    set_dont_use $hold_cells
+    detailed_placement
+    check_placement
+    global_connect
+    global_route -congestion_report_file $reports_dir/grt_congestion_repaired.rpt -verbose
+    estimate_parasitics -global_routing
+    tee -file $reports_dir/grt_summary.rpt -append [list puts "after repair round [expr {$round + 1}]"]
+    tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -max}
+    tee -file $reports_dir/grt_summary.rpt -append {report_worst_slack -min}
+}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/grt_setup.rpt
