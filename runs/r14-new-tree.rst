@@ -172,10 +172,27 @@ route followed the repair. It ran through in 20 minutes::
    ===========================  =========  =========  =========  ========  ==========
    before repair                -74.73     -9,657     +2.95      0         28,716
    after one round and reroute  -27.37     -647       +5.33      0         28,835
+   after a second round         -31.23     -432       +8.61      0         28,845
    ===========================  =========  =========  =========  ========  ==========
 
 The fresh route took back most of what the repair's placement estimates
 had promised (+5.0 ps), and left slew violators in
 ``grt_electrical.rpt``; the worst path after it runs from lane 2's
-product registers (``partial_low_q[0][68]``) to its accumulator. The stage
-now repairs in two such rounds (``grt_repair_rounds``).
+product registers (``partial_low_q[0][68]``) to its accumulator. A second
+round, run with the stage as committed in a scratch folder, cut TNS by a
+third but lost 3.9 ps of setup, so the stage repairs in one round
+(``grt_repair_rounds``). Of the 425 slew violations left after either, the
+leaf gates' ``SE`` pins are most (up to 782 ps): the tree stage now buffers
+the ``scan_en`` nets with the case analysis lifted, which on r14's tree
+database took the placement estimate's slew violations from 739 to 0
+(2116976).
+
+What was not run
+----------------
+
+r14 was not routed in detail, so the routed ECO, leakage recovery, the
+final database, the views, ``make check-clock`` on extracted parasitics
+and the sign-off run did not take place. The tree stage with the scan-enable
+buffering, and the merged tree stage as a stage of a full run, were not
+run. The RTL proof's synthesis (19e6bf5) and the register move (f08b5c3)
+came after r14's synthesis and placement.
