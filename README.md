@@ -27,7 +27,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | missed by 11.6 ps at SS in func, 1 of 35,252 endpoints | 83111d3, r12 sign-off run |
 | hold at FF | no violation | -0.47 ps at 1 endpoint in func and shift | 83111d3, r12 sign-off run |
 | cells | about 50,000 planned, sign-off setting 150,000 | 160,430 synthesized (17,991 flops), 162,165 placed (taps aside), 28,716 um2 after the tree and repair | 2ce9c05 and 59208a9, r14 |
-| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2), 53.1% at the floorplan; 55% placed and 58% after the tree in r14 | f752268, r02; 2ce9c05, r14 |
+| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan with the netlist of 19e6bf5 (within 2 points of 53%, `make check-floorplan` in CI); 55% placed and 58% after the tree in r14 | f752268, r02; 01715ff, CI; 2ce9c05, r14 |
 | scan | 20 balanced chains | 20 chains of 858 or 859 flops, all 17,167 flops on a chain (`make check-floorplan`) | 3bb15bb, r11 |
 | skew and insertion delay | 80 ps and 350 ps | registers 95.4 ps, insertion 416.1 ps; SRAMs 80 ps ahead, one of ten 10.1 ps off (`make check-clock`, bc4612a, r12 on r11's tree). The rebuilt tree of r14: flops from 313.4 to 365.3 ps at SS, a spread of 51.9 ps, on the tree stage's placement estimate, not extracted | 7be0144, r14 |
 | routing | no overflow, no violation | 0 overflow at global route (24.1% of resources), detailed route ends with no violation after 8 iterations (3bb15bb, r11); sign-off's routing check passes, 952,752 um of signal wire | 83111d3, r12 sign-off run |
@@ -42,7 +42,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | slew | 320 ps at SS | 14 pins over, worst 358.5 ps | 83111d3, r12 sign-off run |
 | power | reported | 108.4 mW at TT on the workload, 63.7 of it in the SRAMs (estimate: typical-only SRAM views) | 83111d3, r12 sign-off run |
 | power grid | M8 and M9 | one mesh of horizontal M8 and vertical M9 straps over the whole core, the SRAM grids joining it (`check_power_grid` clean); static drop not yet measured on it by a whole sign-off run | 603e76c, r14 |
-| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 1,842 s with 4 threads on a shared machine, the flow through global placement (3,765 s before, through detailed placement) | 1192e8d, `.ci/run` |
+| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 1,436 s with 8 threads from a fresh clone on a shared machine, the flow through global placement (1,842 s with 4 threads at 1192e8d; 3,765 s before, through detailed placement) | 01715ff, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | not run as one command; its parts are timed below (about 8 hours in all) | r12, r14 |
 
 
@@ -149,8 +149,9 @@ CI (`.ci/run`) runs the sources' sign-off (lock, design, bench, coverage,
 mutants) beside the flow through global placement, then the early
 sign-off on a legalized copy of that database and the floorplan and scan
 check side by side. From an empty build folder with 4 threads on a shared
-machine it took 1,842 s (1192e8d); synthesis, the power grid stage and the
-early sign-off are most of it.
+machine it took 1,842 s with 4 threads (1192e8d) and 1,436 s with 8 from a
+fresh clone of 01715ff, all six steps passing; synthesis, the power grid
+stage and the early sign-off are most of it.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
