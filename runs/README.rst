@@ -27,6 +27,7 @@ reached. Records of the runs that decided something are beside this file.
    r14  59208a9  global route     -27.37    -647      +5.3  0         \-      28,835      ``r14-new-tree``
    r15  8d2c01c  RTL proof        \-        \-        \-    \-        \-      \-          ``r15-rtl-proof``
    r16  f08b5c3  clock tree       -95.03    -7,949    \-    \-        \-      27,472      ``r16-register-placement``
+   r17  5d5c709  leakage trial    -11.6     \-        -0.5  \-        \-      \-          ``r17-leakage-batches``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -80,9 +81,12 @@ estimate; it was not routed in detail nor judged by sign-off. Run r15 is a
 set of trial syntheses judged by ``signoff run --only rtl``. Run r16
 is a trial of the placement stages with registers moved onto their D
 drivers after global placement; its row gives the tree stage's timing
-before repair, against r14's -88.22 ps and -6,693 ps.
+before repair, against r14's -88.22 ps and -6,693 ps. Run r17 is the
+leakage stage alone on r12's ECO database with the batches of 5d5c709.
+The layout picture ``layout.png`` stays r12's final database, since r14
+made no final database.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
-r04's tree. The layout picture ``layout.png`` is the final database of
-r12, drawn by ``scripts/layout_png.py`` from ``build/mud/final.def``.
+r04's tree. The layout picture ``layout.png`` is drawn by
+``scripts/layout_png.py`` (``make picture``) from ``build/mud/final.def``.

@@ -43,7 +43,7 @@ in `runs/README.rst`). Timing before the clock tree uses ideal clocks.
 | power | reported | 108.4 mW at TT on the workload, 63.7 of it in the SRAMs (estimate: typical-only SRAM views) | 83111d3, r12 sign-off run |
 | power grid | M8 and M9 | one mesh of horizontal M8 and vertical M9 straps over the whole core, the SRAM grids joining it (`check_power_grid` clean); static drop not yet measured on it by a whole sign-off run | 603e76c, r14 |
 | CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 1,436 s with 8 threads from a fresh clone on a shared machine, the flow through global placement (1,842 s with 4 threads at 1192e8d; 3,765 s before, through detailed placement) | 01715ff, `.ci/run` |
-| `make signoff` | one command from a clean checkout, at most 6 hours | not run as one command; its parts are timed below (about 8 hours in all) | r12, r14 |
+| `make signoff` | one command from a clean checkout, at most 6 hours | not run as one command; its parts are timed below (about 8 hours in all) | 83111d3, r12 sign-off run; 2ce9c05 to c533385, r14 |
 
 
 ## Status
@@ -66,46 +66,62 @@ edge's usage wrapping below zero); repaired without that session, it
 routed with no overflow, setup at -27.4 ps and hold at +5.3 ps on the
 routes' estimate. It was not routed in detail nor judged by sign-off.
 
-- **Synthesis (r14's netlist, before the RTL proof's fix):** synchronous
-  resets are mapped apart from the rest of the
-  logic, so that the four-state check no longer meets a reset folded into
-  reconvergent logic (all four of its cases now pass), and every lane keeps its own
-  registers (816 delay bits of three lanes had been merged into lane 1's).
-- **Power grid:** one mesh of M8 and M9 straps over the whole core, with
-  the SRAM grids joined to it, as planned.
-- **Clock tree:** every clock gate is cloned for each leaf cluster of its
-  registers, and the ungated registers take leaf buffers at the same
-  level, so that every register lies the same number of stages from the
-  pin and no delay buffers balance one branch against another. The tree
-  stage holds every clock pin to 65 ps at SS. On its placement estimate
-  the flops' clock latency spreads over 51.9 ps (r11: 92.4 ps), the
-  latest at 365.3 ps.
-- **Repair at global route:** setup, hold, slew and capacitance are
-  repaired on the global routes' estimate, in rounds each followed by a
-  fresh route, since the incremental session failed on r14. On r11's
-  tree the incremental version reached -0.15 ps (r11's stage: -66.6 ps).
-- **Routed ECO:** stage `9_eco` repairs the routed database with new
-  cells and routes their nets again. The DRT-1231 stops of the earlier
-  trials came from wires that end exactly on the edge of a tile of the
-  router's first pass on top of a pin, with every access point beyond it;
-  such nets now lose their wires first (`runs/r13-routed-eco.rst`). A
-  trial on r11's route ended with no routing violation and setup at
-  +0.9 ps, but hold at -20.4 ps from a stale extracted load; the fix is in
-  the stage and has not been routed.
-- **Leakage recovery:** a batch goes back whole only if the worst slack
-  falls by more than 0.5 ps; a trial on r12's ECO database ended at 11.06%
-  SLVT (13.81% in r12).
+- **Synthesis (3686faf, r14):** synchronous resets are mapped apart from
+  the rest of the logic, so that the four-state check no longer meets a
+  reset folded into reconvergent logic (all four cases pass on r14's
+  synthesized netlist, 2ce9c05), and every lane keeps its own registers
+  (816 delay bits of three lanes had been merged into lane 1's).
+- **Power grid (603e76c, r14):** one mesh of M8 and M9 straps over the
+  whole core, with the SRAM grids joined to it, as planned;
+  `check_power_grid` clean on both nets.
+- **Clock tree (7be0144, r14):** every clock gate is cloned for each leaf
+  cluster of its registers, and the ungated registers take leaf buffers
+  at the same level, so that every register lies the same number of
+  stages from the pin and no delay buffers balance one branch against
+  another. The tree stage holds every clock pin to 65 ps at SS. On its
+  placement estimate the flops' clock latency spreads over 51.9 ps
+  (r11: 92.4 ps), the latest at 365.3 ps. The merged stage (cac8795) on
+  r14's placement in a scratch folder: 46.0 ps, latest 350.6 ps, no
+  clock pin over 65 ps.
+- **Repair at global route (c533385, r14):** setup, hold, slew and
+  capacitance are repaired on the global routes' estimate, in one round
+  followed by a fresh route, since the incremental session failed on
+  r14: setup -74.7 ps before, -27.4 ps after, hold +5.3 ps. The
+  incremental version reached -0.15 ps on r11's tree (860b345, r13; r11's
+  stage: -66.6 ps).
+- **Routed ECO (536b500, r13):** stage `9_eco` repairs the routed
+  database with new cells and routes their nets again. The DRT-1231 stops
+  of the earlier trials came from wires that end exactly on the edge of a
+  tile of the router's first pass on top of a pin, with every access
+  point beyond it; such nets now lose their wires first
+  (`runs/r13-routed-eco.rst`). A trial on r11's route ended with no
+  routing violation and setup at +0.9 ps, but hold at -20.4 ps from a
+  stale extracted load; the fix is in the stage and has not been routed.
+- **Leakage recovery (5d5c709, r17):** a batch goes back whole only if
+  the worst slack falls by more than 0.5 ps; a trial on r12's ECO
+  database ended at 11.06% SLVT (13.81% in r12) with setup unchanged at
+  -11.6 ps, in 34 minutes (`runs/r17-leakage-batches.rst`).
+
+Closed this round, each with the figure above: the four-state check, the
+lanes' own registers, the plan's M8/M9 grid, the DRT-1231 stops of the
+routed ECO, the RTL proof on the synthesized netlist (19e6bf5, r15), the
+hand-off views and integration notes (r12's database), the fresh review
+of the clocking sections (`doc/design_review.rst`, rows 12 to 21), and
+CI through global placement only. Closed earlier and not judged again
+since r12: bench, gate simulation, equivalence, coverage and mutants,
+crossings, placement, macros, IR drop, power, the constraints' checks,
+routing, DRC and LVS, the Vt mix.
 
 Still open, besides the sign-off misses above:
 
-- **RTL proof:** the flat proof failed because synthesis merged
+- **RTL proof (19e6bf5, r15):** the flat proof failed because synthesis merged
   registers of different units, packed register arrays and trimmed bits
   in its memory passes, and renamed flops in a cleanup, so that flops no
   longer bore their RTL registers' names. The synthesis of 19e6bf5 keeps
   them apart and named, and its netlist passes the rtl check, the
   four-state check, size and gate simulation (`runs/r15-rtl-proof.rst`);
   it adds 3,189 cells (2%). No layout of it has been made.
-- **Setup structure:** the product registers of lane 3's multiplier sat
+- **Setup structure (f08b5c3, r16):** the product registers of lane 3's multiplier sat
   73 um from the gates that drive them, beside the accumulator, which
   caused the worst setup path whatever the cells' flavour. Global
   placement now moves a register onto its D driver when the path into it
@@ -114,18 +130,29 @@ Still open, besides the sign-off misses above:
   to 0.7 um and their worst slack from -16.2 to -3.7 ps, but the tree
   stage's TNS went from -6,693 to -7,949 ps, which one tree per placement
   cannot split between the move and the tree's clustering. Not routed.
-- **Clock targets:** insertion delay and skew after routing, the SRAMs'
+- **Clock targets (r14):** insertion delay and skew after routing, the SRAMs'
   advance (six of ten more than 10 ps late in r14's tree stage) and the
   trunk's layers are not yet measured on r14.
-- **Scan enable after the tree:** the cloned leaf gates' test enables
+- **Scan enable after the tree (2116976, r14):** the cloned leaf gates' test enables
   hang on the `scan_en` nets, which the functional case analysis hides
   from repair; r14's global route read 423 of them over the slew limit,
   at up to 782 ps. The tree stage now buffers those nets with the case
   analysis lifted; the same commands on r14's tree database took its
   slew violations from 739 to 0 on the placement estimate, but no stage
   has run with them yet.
-- **Views:** the committed views are r12's, so `rebuilt` fails until the
+- **Views (e52dd7b, r12):** the committed views are r12's, so `rebuilt` fails until the
   closing run's views are committed.
+- **Incremental global routing (r14):** the router's GRT-0229 at one edge
+  near (68, 63.5) um stopped the repair inside the incremental session
+  twice; its cause is not found, and the non-incremental repair leaves
+  detailed routing to start about 27 ps short.
+- **Run time of `make signoff`:** about 8 hours in parts, below.
+
+The rows of `signoff/pending` are `mud:rtl`, `mud:slack`, `mud:clocks`,
+`mud:electrical` and `mud:rebuilt` (sign-off checks) and `clock_skew`,
+`insertion_delay` and `clock_trunk` (own checks), each with its figure
+and cause; the rows for the power grid and the four-state check were
+removed, since nothing under them fails.
 
 `make signoff` was not run as one command. Its parts, from r14 on a
 machine shared with other runs (NUM_THREADS=8, 14 routing threads):
