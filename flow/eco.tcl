@@ -92,8 +92,12 @@ puts "eco: $clock_buffers clock buffers for [llength [join [dict values $groups]
 # off the flow's (r11: 358.5 ps in sign-off where the flow read 322.9 ps),
 # then setup and hold with a small margin each. Buffers are not removed and
 # pins not swapped: either would change a net of a cell whose master and
-# place stay the same, which the reroute below would not see.
+# place stay the same, which the reroute below would not see. The case
+# analysis of func hides the scan_en nets from this repair, as in the tree
+# stage: r18's global route read 28 leaf gates' SE pins at up to 385 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal
