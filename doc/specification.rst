@@ -596,6 +596,15 @@ again after the last cleanup, so that every flop keeps the name of its RTL
 register. Merged or renamed flops had left the flat RTL proof without
 partners for thousands of registers (``runs/r15-rtl-proof.rst``).
 
+The lanes' two-element register arrays (``operand_h_q``, ``operand_x_q``,
+``partial_low_q``, ``partial_high_q``, ``acc_i_q`` and ``acc_q_q``) are
+still packed by the memory pass into one word per array, so the flops of
+element 1 are named as the upper bits of element 0. The final stage of the
+flow gives them the RTL's names (``flow/final.tcl``). The proof had paired
+them on the synthesized netlist, but not on r18's tree database, where
+1,192 such flops were left without a partner; renamed, that database
+passed the proof (``runs/r18-closing-run.rst``).
+
 Clock gating and scan
 ---------------------
 

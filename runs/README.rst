@@ -28,6 +28,7 @@ reached. Records of the runs that decided something are beside this file.
    r15  8d2c01c  RTL proof        \-        \-        \-    \-        \-      \-          ``r15-rtl-proof``
    r16  f08b5c3  clock tree       -95.03    -7,949    \-    \-        \-      27,472      ``r16-register-placement``
    r17  5d5c709  leakage trial    -11.6     \-        -0.5  \-        \-      \-          ``r17-leakage-batches``
+   r18  3b3d9d3  global route     -32.68    -543      +9.0  0         \-      29,141      ``r18-closing-run``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -85,6 +86,11 @@ before repair, against r14's -88.22 ps and -6,693 ps. Run r17 is the
 leakage stage alone on r12's ECO database with the batches of 5d5c709.
 The layout picture ``layout.png`` stays r12's final database, since r14
 made no final database.
+
+Run r18 is ``make signoff`` from an empty build folder at 3b3d9d3. The
+machine was shut down during its detailed route and its build folder was
+lost; its row gives the global-route stage's figures. Run r19 repeats it
+from a fresh checkout.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
