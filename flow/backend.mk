@@ -29,12 +29,16 @@ $(BUILD)/8_route.sha256: $(BUILD)/7_grt.odb $(BACKEND_TCL) flow/drt.tcl FORCE
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/drt.tcl,8_route)
 
-# the ECO routes the nets of its new cells again, with the router's threads
+# The ECO routes the nets of its new cells again, with the router's
+# threads, in up to three rounds: a round after the first repairs what the
+# extraction of the round before still finds, and ends at once if nothing.
 $(BUILD)/9_eco.sha256: private STAMP_EXTRA = route threads $(ROUTE_THREADS)
 $(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef &: $(BUILD)/9_eco.sha256
-	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl,9_eco)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=1 openroad -no_init -exit flow/eco.tcl,9_eco)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=2 openroad -no_init -exit flow/eco.tcl,9_eco_2)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=3 openroad -no_init -exit flow/eco.tcl,9_eco_3)
 
 # leakage at TT is recorded on both sides of the recovery
 $(BUILD)/10_leakage.sha256: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef $(BACKEND_TCL) flow/leakage.tcl scripts/check_vt.tcl constraints/func.sdc FORCE

@@ -1,6 +1,16 @@
 source flow/load.tcl
 source flow/backend_settings.tcl
-read_db $build_dir/8_route.odb
+
+# The stage runs in rounds, each a session of its own (flow/backend.mk).
+# Round 1 repairs the routed database; a later round reads the database and
+# parasitics that the round before wrote and repairs again where they still
+# miss. The new nets of a round are judged on placement estimates, which
+# can read better than their routes: r19's round 1 left setup at -4.4 ps,
+# hold at -5.1 ps and 49 SE pins of leaf gates at up to 349 ps, all found
+# only by the extraction after its route.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [expr {$round == 1 ? "8_route" : "9_eco"}]
+read_db $build_dir/$input.odb
 estimate_wires
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -15,7 +25,12 @@ proc extract {db spef} {
     read_spef -corner ss $spef
     read_spef -corner ff $spef
 }
-extract $build_dir/8_route.odb $build_dir/8_route.spef
+if {$round == 1} {
+    extract $build_dir/8_route.odb $build_dir/8_route.spef
+} else {
+    read_spef -corner ss $build_dir/9_eco.spef
+    read_spef -corner ff $build_dir/9_eco.spef
+}
 
 # The nets that the repair below changes are estimated again from their
 # placement, and every other net keeps its extracted values. Without this
@@ -35,10 +50,22 @@ proc timing_summary {} {
     format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" [worst_slack max] [worst_slack min] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
+proc clean {} {
+    expr {[worst_slack max] >= 0 && [worst_slack min] >= 0 && [sta::max_slew_violation_count] == 0
+          && [sta::max_capacitance_violation_count] == 0}
+}
 set summary $reports_dir/eco_summary.rpt
-set channel [open $summary w]
-puts $channel "before: [timing_summary]"
-close $channel
+if {$round == 1} {
+    set channel [open $summary w]
+    puts $channel "before: [timing_summary]"
+    close $channel
+} elseif {[clean]} {
+    set channel [open $summary a]
+    puts $channel "round $round: nothing left to repair"
+    close $channel
+    puts "eco: round $round, nothing left to repair"
+    exit
+}
 
 # every cell's master and place, to find what the repair changes
 set before [dict create]
@@ -83,7 +110,8 @@ dict for {net insts} $groups {
     }
     set location [list [expr {double($x) / [llength $insts] / $dbu}] [expr {double($y) / [llength $insts] / $dbu}]]
     insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $location \
-        -buffer_name clkbuf_eco_$clock_buffers -net_name clknet_eco_$clock_buffers
+        -buffer_name clkbuf_eco[expr {$round == 1 ? "" : $round}]_$clock_buffers \
+        -net_name clknet_eco[expr {$round == 1 ? "" : $round}]_$clock_buffers
     incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers for [llength [join [dict values $groups]]] register clock pins"
@@ -288,11 +316,11 @@ write_db $build_dir/9_eco.odb
 # timing on the new wires
 if {[dict size $changed]} {
     extract $build_dir/9_eco.odb $build_dir/9_eco.spef
-} else {
+} elseif {$round == 1} {
     file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
 }
 set channel [open $summary a]
-puts $channel "$clock_buffers clock buffers; [dict size $changed] cells new, resized or moved; [dict size $rerouted] nets routed again; detailed routing left $markers violations"
+puts $channel "round $round: $clock_buffers clock buffers; [dict size $changed] cells new, resized or moved; [dict size $rerouted] nets routed again; detailed routing left $markers violations"
 puts $channel "after: [timing_summary]"
 close $channel
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/eco_setup.rpt
