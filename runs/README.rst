@@ -29,6 +29,7 @@ reached. Records of the runs that decided something are beside this file.
    r16  f08b5c3  clock tree       -95.03    -7,949    \-    \-        \-      27,472      ``r16-register-placement``
    r17  5d5c709  leakage trial    -11.6     \-        -0.5  \-        \-      \-          ``r17-leakage-batches``
    r18  3b3d9d3  global route     -32.68    -543      +9.0  0         \-      29,141      ``r18-closing-run``
+   r19  3b3d9d3  final and views  -4.5      \-        -5.1  0         0       \-          ``r19-clean-run``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -90,7 +91,9 @@ made no final database.
 Run r18 is ``make signoff`` from an empty build folder at 3b3d9d3. The
 machine was shut down during its detailed route and its build folder was
 lost; its row gives the global-route stage's figures. Run r19 repeats it
-from a fresh checkout.
+from a fresh checkout; its row gives the ECO's extraction after leakage
+recovery, and the router's count. Its sign-off run was stopped for want of
+memory, so it has no verdict.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
