@@ -1,0 +1,86 @@
+Run r20: the ECO in rounds, and the closing sign-off run
+========================================================
+
+r20 runs the routed ECO in up to three rounds (8249ccb) on r19's route,
+then leakage recovery, the final stage and the views, and is judged by a
+whole sign-off run. Stages 1 to 8 are r19's: their files and stamps were
+copied into r20's build folder (``/var/cache/mud-r20``), and ``make views
+VIEW_RUN=r20 NUM_THREADS=8 ROUTE_THREADS=14``, started at 18:25:42 UTC in
+a separate checkout of 8249ccb, found them up to date and began at the
+ECO. The stamps hold the checksums of every stage's inputs, which 8249ccb
+leaves unchanged up to detailed routing, so a clean ``make signoff`` at
+this commit builds the same stages 1 to 8 (r18 and r19 gave the same
+figures stage by stage). The sign-off run then ran from the main checkout
+at 392a93b, with r20's views committed (``make signoff VIEW_RUN=r20
+NUM_THREADS=8 ROUTE_THREADS=14``, which found every stage up to date and
+ran only the sign-off run and the own checks).
+
+Routed ECO in rounds
+--------------------
+
+``build/mud/reports/eco_summary.rpt``, on the flow's extraction at SS
+(setup) and FF (hold)::
+
+   before: setup -28.5 ps, hold 3.8 ps, 137 slew and 0 capacitance violations
+   round 1: 5 clock buffers; 94 cells new, resized or moved; 194 nets routed again; detailed routing left 0 violations
+   after: setup -4.4 ps, hold -5.1 ps, 49 slew and 0 capacitance violations
+   round 2: 0 clock buffers; 13 cells new, resized or moved; 35 nets routed again; detailed routing left 0 violations
+   after: setup 2.2 ps, hold 3.6 ps, 60 slew and 0 capacitance violations
+   round 3: 0 clock buffers; 4 cells new, resized or moved; 14 nets routed again; detailed routing left 0 violations
+   after: setup 2.2 ps, hold 3.6 ps, 0 slew and 0 capacitance violations
+
+Round 1 repeated r19's ECO figure for figure (``r19-clean-run.rst``).
+Round 2 buffered 4 nets with 3 cells, resized 4 cells for setup (-4.38 ps
+at 8 endpoints to +4.18 ps on its estimate) and added 6 hold buffers
+(-5.05 ps at 6 endpoints to +3.64 ps); the router took 380 violations after
+its first pass to none. Round 3 buffered 2 nets with 1 cell and resized 3;
+151 violations after the first pass, none at the end. Round 2 cured r19's
+49 SE pins but left 60 others at up to 456.2 ps: a probe on round 2's
+database traced all 60 to one net, ``net10924``, whose BUFx24 drives 96
+SE pins of flops and clock gates; 52.8 ps at the driver and 456.2 ps at
+``_304268_/SE`` after 141.7 ps of wire delay, with 25.9 fF of wire on M2
+to M6. Round 2 had routed it again because a cell on it had moved. Round 3
+split it.
+
+The rounds took 35, 25 and 22 minutes, the first beside r19's sign-off
+run.
+
+Leakage recovery
+----------------
+
+``build/mud/reports/leakage_summary.rpt`` (leakage at TT; estimates, the
+SRAM views being typical only)::
+
+   before: LVT 23179, RVT 108707, SLVT 43934 of 175820 cells; setup 2.2 ps, hold 3.6 ps
+   after:  LVT 46872, RVT 108707, SLVT 20241 of 175820 cells; setup 2.4 ps, hold 3.6 ps
+   SLVT 11.51% (at most 28.0%), RVT 61.83% (at least 30.0%)
+
+Standard-cell leakage went from 518.5 to 325.5 uW, and with SRAMs and taps
+from 1,807.2 to 1,614.2 uW (``build/mud/final_vt.rpt``). r19 recovered
+more (287.8 uW, 8.75% SLVT) from a start 4.4 ps short, where the floor of
+its first two passes was that worst slack; from r20's positive start the
+floor is zero.
+
+Stage times
+-----------
+
+.. table:: Stage times of r20 after detailed routing, in minutes
+
+   ================================  =======  =======
+   stage                             minutes  threads
+   ================================  =======  =======
+   routed ECO, three rounds          81.9     14
+   leakage recovery                  14.3     8
+   fill, DEF and GDS                 2.0      8
+   views                             4.5      8
+   ================================  =======  =======
+
+With r19's stages 1 to 8 (1 hour 29 minutes, 16:12:48 to 17:42:09), the
+flow to views takes 3 hours 12 minutes on this machine; the ECO's first
+round ran beside r19's sign-off run and took 35 minutes, where r19's
+single round alone took 26.
+
+Sign-off
+--------
+
+@SIGNOFF@
