@@ -4,12 +4,10 @@ Linlithgow-MUD integration
 The detector is one flat ASAP7 hard macro, ``mud_top``, with ten SRAM
 macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
 185.76 um, the long side horizontal, so that the chip's 24 copies stand in a
-row. Every figure below comes from run r12 (commit 83111d3, sign-off run
-recorded in ``runs/signoff.csv``) unless another run is named. r12 is not
-signed off. Setup at SS misses by 11.6 ps at one internal endpoint and hold
-at FF by 0.47 ps at one scan flop, and the other open items are listed in
-``signoff/pending``. The committed views will be written again from the
-run that closes the block, and each view names the run that made it.
+row. Every figure below comes from run r20 (``runs/r20-closing-run.rst``;
+the views and sign-off run at 392a93b, sign-off figures recorded in
+``runs/signoff.csv``) unless another run is named. @STATUS@ Each
+committed view names the run that made it.
 
 Views
 -----
@@ -20,7 +18,7 @@ database, its DEF and the GDS. The Liberty models come from one OpenROAD
 session for each corner, because with both corners loaded the fast model
 takes the slow clock-to-output. They are written from the functional
 constraints without ``set_driving_cell``, since a driver on ``clk`` would be
-counted into every arc. The make variable ``VIEW_RUN`` (``r12`` now) names
+counted into every arc. The make variable ``VIEW_RUN`` (``r20`` for the committed views) names
 the run in the generated files.
 
 .. table:: Views
@@ -106,28 +104,31 @@ block's clock pin as a sink with the insertion delay of the block's
 registers, so that its own registers at the block's ports are clocked with
 the block's.
 
-.. table:: Clock insertion delay of r12
+.. table:: Clock insertion delay of r20
 
    ======  =================  ==================================
    corner  mean at registers  earliest and latest sink, model
    ======  =================  ==================================
-   SS      377.2 ps           270.4 ps, 412.0 ps
-   TT      301.2 ps           (no TT model)
-   FF      261.5 ps           189.4 ps, 295.0 ps
+   SS      302.4 ps           198.7 ps, 332.9 ps
+   TT      245.3 ps           (no TT model)
+   FF      216.7 ps           142.1 ps, 238.8 ps
    ======  =================  ==================================
 
 The means are sign-off's, with a ``BUFx4`` driving ``clk``. The earliest and
 latest sinks are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge, without a driver. The ``clk`` pin
-loads the top with 3.30 fF at SS and 3.80 fF at FF.
+loads the top with 2.62 fF at SS and 3.11 fF at FF. The figures of this
+section and of the port timing tables are printed by ``scripts/port_timing.py``
+from the committed models, with the means as arguments.
 
-The ten SRAMs are clocked 80 ps ahead of the flops' median arrival, because
-their inputs need 50 ps of hold. The earliest sink is an SRAM clock pin
-(``g_lane[1].u_lane.u_chan.ram`` at 285.2 ps at SS, 10.1 ps off its target),
-and the registers lie from 320.7 to 416.1 ps at SS (``make check-clock`` on
-r12). Register skew is 95.4 ps and the latest arrival 416.1 ps, over the
-specification's 80 ps and 350 ps. In sign-off the registers on port paths
-lie within 31.8 ps of the mean.
+The ten SRAMs are clocked about 80 ps ahead of the flops' median arrival,
+because their inputs need 50 ps of hold. ``make check-clock`` on r20's final
+database and SPEF at SS reads the registers from 279.3 to 334.5 ps, a skew
+of 55.2 ps and a latest arrival of 334.5 ps, within the specification's
+80 ps and 350 ps, with the flops' median at 302.8 ps. The earliest sink is
+the terms SRAM's clock pin at 210.5 ps, 12.3 ps ahead of its target of
+222.8 ps, and lane 2's channel SRAM is 18.7 ps behind it (241.5 ps); the
+other eight are within 10 ps, as the specification asks.
 
 Reset
 -----
@@ -167,7 +168,7 @@ check on it.
 Scan
 ----
 
-Every one of the 17,167 flops is on one of 20 chains, from ``scan_in[i]``
+Every one of the 17,975 flops is on one of 20 chains, from ``scan_in[i]``
 to ``scan_out[i]``. ``scan_en`` high shifts the chains and opens every
 clock gate, and ``test_mode`` high passes the raw ``rst_n`` to the units.
 Both must be held low in functional operation. Shift runs at 100 MHz, with
@@ -180,14 +181,14 @@ number of flops gives out the complement of what it was given.
    ==========  =====  =========
    chains      flops  inverting
    ==========  =====  =========
-   0 to 6      859    yes
-   7 to 19     858    no
+   0 to 14     899    yes
+   15 to 19    898    no
    ==========  =====  =========
 
-The chain lengths are those of ``make scan-shift`` on r12's final netlist,
-which shifted every chain in 923 cycles. Chain ``i`` takes the ``i``-th of
-20 vertical strips of flops from the west (Linlithgow-MUD detector
-specification, section Floorplan).
+The chain lengths are those of ``make check-floorplan`` and ``make
+scan-shift`` on r20's final netlist, which shifted every chain in 963
+cycles. Chain ``i`` takes the ``i``-th of 20 vertical strips of flops from
+the west (Linlithgow-MUD detector specification, section Floorplan).
 
 Power
 -----
@@ -198,13 +199,13 @@ VSS alternate 1.3 um apart with 0.5 um between them. The 106 VSS straps have
 their left edges from x = 2.76 to 275.76 um, and the 105 VDD straps from
 x = 4.06 to 274.46 um. The top's supply reaches the block only through them,
 from above through V9. Inside, M1 and M2 rails on every row reach each strap
-through via stacks at most two cuts wide, and horizontal M8 straps (0.8 um
-wide, 5.2 um pitch) join the SRAMs' supply to M9 over the ten SRAMs only.
-Signals use M2 to M7, and M9 over the block carries only these straps. The
-figures are the power grid settings of ``flow/settings.tcl`` with which
-r12's grid was built (commit 3bb15bb). After r12, ``flow/pdn.tcl`` replaces
-this grid with one mesh of M8 and M9 straps over the whole core, so the
-straps above and the abstract will change with the next run.
+through via stacks at most two cuts wide, and horizontal M8 straps (0.144 um
+wide, 2.7 um pitch for each net) cross the whole core under M9 and join it
+at every crossing, so that M8 and M9 form one mesh; over each SRAM, M5
+straps join its supply stripes to that mesh (Linlithgow-MUD detector
+specification, section Floorplan). Signals use M2 to M7, and M8 and M9 over
+the block carry only the supplies. The figures are those of r20's abstract
+(``views/mud_top.lef``).
 
 Sign-off's static drop on r12, on the workload's power at TT, is 1.71%
 (12.0 mV) on VDD and 1.48% (10.4 mV) on VSS, against 3% per rail. These are
@@ -220,7 +221,7 @@ The requirements give the ingress 400 ps of input delay and the LLR
 output 500 ps of output delay, counted from the mean clock arrival at the
 registers. ``s_axis_tready`` has 400 ps and ``m_axis_tready`` 500 ps. The
 margins in the table assume that the top's registers at these ports are
-clocked at the block's mean arrival (377.2 ps at SS, 261.5 ps at FF after
+clocked at the block's mean arrival (302.4 ps at SS, 216.7 ps at FF after
 the edge at ``clk``). Setup margin is 1,000 ps less the model's setup, the
 mean arrival, the budget and 30 ps of uncertainty. Output setup margin is
 1,000 ps plus the mean arrival, less the budget, 30 ps and the model's
@@ -230,43 +231,40 @@ and 10 ps for outputs. Model figures are the worst bit and edge, and
 clock-to-output is taken at the constraints' loads (10 fF on
 ``m_axis_tdata``, ``tvalid`` and ``tlast``, 4 fF elsewhere).
 
-.. table:: Port timing of r12 at the models' pins (ps)
+.. table:: Port timing of r20 at the models' pins (ps)
 
    =================  ======  =========  =======  ==============  =======  ===============
    ports              budget  SS setup   margin   FF hold         margin   sign-off slack,
                                                                            setup / hold
    =================  ======  =========  =======  ==============  =======  ===============
-   ``s_axis_tdata``   400     -83.7      276.5    186.0           65.5     222.0 / 29.5
-   ``s_axis_tvalid``  400     127.6      65.2     180.1           71.4     9.6 / 34.1
-   ``s_axis_tlast``   400     -110.3     303.1    180.6           70.9     249.9 / 34.9
-   ``m_axis_tready``  500     -1.5       94.3     188.0           63.5     36.2 / 26.9
+   ``s_axis_tdata``   400     145.4      122.2    145.4           61.3     65.8 / 26.4
+   ``s_axis_tvalid``  400     127.9      139.7    134.8           71.9     90.7 / 37.2
+   ``s_axis_tlast``   400     44.0       223.6    145.9           60.8     276.4 / 26.5
+   ``m_axis_tready``  500     87.5       80.1     137.2           69.5     27.6 / 34.8
    =================  ======  =========  =======  ==============  =======  ===============
 
-.. table:: Clock-to-output of r12 at the models' pins (ps)
+.. table:: Clock-to-output of r20 at the models' pins (ps)
 
    =================  ======  ==========  =======  ==========  =======  ===============
    ports              budget  SS, worst   margin   FF, least   margin   sign-off slack,
                                                                         setup / hold
    =================  ======  ==========  =======  ==========  =======  ===============
-   ``m_axis_tdata``   500     542.6       304.6    338.0       66.5     321.7 / 47.2
-   ``m_axis_tvalid``  500     595.7       251.5    368.1       96.6     267.1 / 76.9
-   ``m_axis_tlast``   500     591.3       255.9    364.6       93.1     271.9 / 74.5
-   ``s_axis_tready``  400     525.7       421.5    338.3       66.8     423.2 / 56.1
+   ``m_axis_tdata``   500     478.5       293.9    295.8       69.1     311.1 / 49.0
+   ``m_axis_tvalid``  500     487.8       284.6    311.5       84.8     301.3 / 63.0
+   ``m_axis_tlast``   500     486.4       286.0    310.5       83.8     302.8 / 61.2
+   ``s_axis_tready``  400     428.2       444.2    282.7       56.0     447.3 / 44.0
    =================  ======  ==========  =======  ==========  =======  ===============
 
 Every port meets its budget in the models and in sign-off. The sign-off
 slacks come from flat timing of the netlist with its SPEF (setup at SS, hold
-at FF), with a ``BUFx4`` driving every input and ``clk`` and with 5% derates
-on cells and wires. The models carry no driver, and their margins are
-larger. The setup arc of ``s_axis_tvalid`` leaves out the derates too. Its
-worst path ends at the enable of a clock gate (``_283727_/ENA``), and the
-model's 127.6 ps is that path's delay taken without derates (346.4 ps of
-data and 50.2 ps of setup, less 268.9 ps of capture clock). Timed flat on r12's
-database and SPEF with the constraints that wrote the models, the path has
-17.6 ps of slack, where the model leaves 48.4 ps against the same reference
-pin, whose late arrival is 394.0 ps. The top should therefore time this
-port, and hold at every input, with the netlist and SPEF and not with the
-models alone.
+at FF, ``func``), with a ``BUFx4`` driving every input and ``clk`` and with
+5% derates on cells and wires. The models carry neither, so their input
+margins are larger: 49 to 56 ps at setup on ``s_axis_tdata``,
+``s_axis_tvalid`` and ``m_axis_tready``, and 34 to 35 ps at hold on every
+input. The top should therefore time the input ports with the netlist and
+SPEF and not with the models alone. At ``s_axis_tlast`` the sign-off slack
+is 52.8 ps above the model's margin; the two were not compared path by
+path.
 
 Area, power and leakage
 -----------------------
@@ -290,21 +288,21 @@ workload. Leakage is the leakage stage's, with SRAMs and taps included
 (``build/mud/final_vt.rpt``). Both are estimates, because the SRAM views are
 typical only.
 
-Leakage recovery follows the ECO in the same database and moved 21,221
+Leakage recovery follows the ECO in the same database and moved 23,693
 cells from SLVT to LVT. The specification's limits are at most 28% SLVT and
 at least 30% RVT by cell count.
 
-.. table:: Vt mix and leakage at TT of r12
+.. table:: Vt mix and leakage at TT of r20
 
    ========  ===============  ===============  =============
    flavour   before           after            leakage after
    ========  ===============  ===============  =============
-   LVT       22,435 (13.1%)   43,656 (25.5%)   72.7 uW
-   RVT       104,032 (60.7%)  104,032 (60.7%)  7.6 uW
-   SLVT      44,878 (26.2%)   23,657 (13.8%)   412.9 uW
-   cells     171,345          171,345          493.1 uW
+   LVT       23,179 (13.2%)   46,872 (26.7%)   76.6 uW
+   RVT       108,707 (61.8%)  108,707 (61.8%)  8.3 uW
+   SLVT      43,934 (25.0%)   20,241 (11.5%)   240.6 uW
+   cells     175,820          175,820          325.5 uW
    ========  ===============  ===============  =============
 
-Leakage of the standard cells fell from 665.1 to 493.1 uW, and with SRAMs
-and taps from 1,953.6 to 1,781.7 uW. The 24 copies leak 11.8 mW in their
-standard cells and 42.8 mW in all.
+Leakage of the standard cells fell from 518.5 to 325.5 uW, and with SRAMs
+and taps from 1,807.2 to 1,614.2 uW. The 24 copies leak 7.8 mW in their
+standard cells and 38.7 mW in all.

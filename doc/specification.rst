@@ -746,6 +746,12 @@ behind it, where most pins of its nets lie, and the long wire
 lies on the path with less slack. Legalization then places each moved
 register beside its driver.
 
+As built in run r20 (``runs/r20-closing-run.rst``), with the netlist of
+163,619 cells and 17,975 flops: utilization 55.0% at the floorplan, 56% after
+placement (27,754 um2), 58% after the tree and its repair and 59% after
+global route, the macros at the places above (``make check-floorplan``
+passes), and the grid as in the table.
+
 The chains are stitched after the registers have been moved. The flops are
 sorted by x and cut into 20 vertical strips of equal count, to within one
 flop. Chain ``i`` takes strip ``i`` from the west, enters it from
@@ -804,3 +810,19 @@ buffer tree above the leaf stage that is early enough through a second
 ``BUFx24`` at most 80 um from the pins, with delay buffers at the feed to
 reach the target. The SRAM clock pins are therefore left out of the
 register skew.
+
+As built in run r20: the 305 clock gates of synthesis became 1,364 leaf
+gates, and the 415 ungated registers took 76 leaf buffers. No clock pin
+of 19,595 was over 65 ps at SS in the tree stage. The routed ECO added 5
+buffers for 40 register clock pins over 55 ps at SS on the extraction
+(``flow/eco.tcl``). ``make check-clock`` on the final database and its
+SPEF at SS reads 247 clock buffers, register skew 55.2 ps and the latest
+register at 334.5 ps, within both targets, with the flops' median at
+302.8 ps. Eight SRAMs are within 10 ps of their target of 222.8 ps; the
+terms SRAM is 12.3 ps early (210.5 ps) and lane 2's channel SRAM 18.7 ps
+late (241.5 ps), because the tree stage sets the feeds on its placement
+estimate, on which the flops' median read 332.1 ps. The trunk's three nets
+and the port net lie on M6 and M7 but for 0.3 to 1.0 um a net on M3 to M5
+where they reach the buffers' pins. The other clock nets that clock no
+register (tree levels, SRAM feeds) carry up to 7.8 um a net below M6, at
+their pins and around the grid's via stacks.
