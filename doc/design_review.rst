@@ -115,7 +115,7 @@ it.
      - The 60 ps clock slew bar at TT and its 65 ps counterpart at SS rest on a conversion, and the 65 ps is held on the placement estimate only.
      - medium
      - No change. The 60 ps at TT is the sign-off command's clocks check; after routing the ECO stage buffers every register clock pin over 55 ps at SS.
-     - r20's sign-off run, clocks check: @CLOCKS_ROW@
+     - r20's sign-off run, clocks check: 39.2 ps at worst at TT, no register clock pin of 17,975 over 60 ps, in both modes.
    * - 20
      - The trunk's buffers are spaced along the diagonal, so the routed wire between two can be up to 1.4 times the spacing, with no rule for crossing an SRAM, and most non-leaf clock nets carry minimum width and spacing.
      - medium

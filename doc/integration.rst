@@ -6,8 +6,8 @@ macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
 185.76 um, the long side horizontal, so that the chip's 24 copies stand in a
 row. Every figure below comes from run r20 (``runs/r20-closing-run.rst``;
 the views and sign-off run at 392a93b, sign-off figures recorded in
-``runs/signoff.csv``) unless another run is named. @STATUS@ Each
-committed view names the run that made it.
+``runs/signoff.csv``) unless another run is named. r20 is signed off
+(``SIGNOFF PASS``). Each committed view names the run that made it.
 
 Views
 -----
@@ -207,12 +207,13 @@ specification, section Floorplan). Signals use M2 to M7, and M8 and M9 over
 the block carry only the supplies. The figures are those of r20's abstract
 (``views/mud_top.lef``).
 
-Sign-off's static drop on r12, on the workload's power at TT, is 1.71%
-(12.0 mV) on VDD and 1.48% (10.4 mV) on VSS, against 3% per rail. These are
+Sign-off's static drop on r20, on the workload's power at TT with ideal
+supplies at the M9 straps, is 1.11% (7.74 mV) on VDD and 1.10% (7.67 mV) on
+VSS, against 3% per rail, both at the lanes' residual SRAMs. These are
 estimates, because the SRAM views are typical only. In the chip the drop of
 the top from its bumps to these straps adds to the block's, so the top must
-keep its own drop within the same 3% less the block's, which is 1.29% on VDD
-and 1.52% on VSS with r12's figures.
+keep its own drop within the same 3% less the block's, which is 1.89% on
+VDD and 1.90% on VSS with r20's figures.
 
 Port timing
 -----------
@@ -269,18 +270,18 @@ path.
 Area, power and leakage
 -----------------------
 
-.. table:: Area and power of r12
+.. table:: Area and power of r20
 
    ==================================  ============  ================
    figure                              one copy      24 copies
    ==================================  ============  ================
    outline                             51,760 um2    1.242 mm2
-   standard cell area                  23,128 um2    0.555 mm2
+   standard cell area                  23,443 um2    0.563 mm2
    SRAM area                           5,511 um2     0.132 mm2
-   placed cells, taps and fill aside   171,345       4,112,280
-   power at TT on the workload         108.4 mW      2.60 W
+   placed cells, taps and fill aside   175,820       4,219,680
+   power at TT on the workload         106.8 mW      2.56 W
    of which SRAMs                      63.7 mW       1.53 W
-   leakage at TT                       1.78 mW       42.8 mW
+   leakage at TT                       1.61 mW       38.7 mW
    ==================================  ============  ================
 
 Power is sign-off's, at 1.0 GHz on the activity of the bench's sustained

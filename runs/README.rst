@@ -30,6 +30,7 @@ reached. Records of the runs that decided something are beside this file.
    r17  5d5c709  leakage trial    -11.6     \-        -0.5  \-        \-      \-          ``r17-leakage-batches``
    r18  3b3d9d3  global route     -32.68    -543      +9.0  0         \-      29,141      ``r18-closing-run``
    r19  3b3d9d3  final and views  -4.5      \-        -5.1  0         0       \-          ``r19-clean-run``
+   r20  392a93b  sign-off run     +2.35     0         +3.7  0         0       23,443      ``r20-closing-run``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -85,15 +86,18 @@ is a trial of the placement stages with registers moved onto their D
 drivers after global placement; its row gives the tree stage's timing
 before repair, against r14's -88.22 ps and -6,693 ps. Run r17 is the
 leakage stage alone on r12's ECO database with the batches of 5d5c709.
-The layout picture ``layout.png`` stays r12's final database, since r14
-made no final database.
+Until r20 the layout picture was r12's final database, since r14 made no
+final database.
 
 Run r18 is ``make signoff`` from an empty build folder at 3b3d9d3. The
 machine was shut down during its detailed route and its build folder was
 lost; its row gives the global-route stage's figures. Run r19 repeats it
 from a fresh checkout; its row gives the ECO's extraction after leakage
 recovery, and the router's count. Its sign-off run was stopped for want of
-memory, so it has no verdict.
+memory, so it has no verdict. Run r20 takes r19's route through the ECO
+in three rounds (8249ccb), leakage recovery, the final stage and the views,
+and its sign-off run gives ``SIGNOFF PASS``; its area is sign-off's standard
+cell area. The layout picture ``layout.png`` is r20's final database.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

@@ -83,4 +83,63 @@ single round alone took 26.
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff VIEW_RUN=r20 NUM_THREADS=8 ROUTE_THREADS=14`` in the main
+checkout at 392a93b found every stage up to date and ran the sign-off run
+and the own checks side by side, in 4,123 s. The sign-off run's last line::
+
+   SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Some of its lines (``build/signoff/mud/report.json``)::
+
+   rtl          registers: 15704 of 18328 registers' next states proved equal to the RTL
+                random: 0 differences from the RTL in 64 random runs of 20000 cycles
+   slack        setup at SS 2.353 ps, hold at FF 3.650 ps (func and shift)
+   electrical   slew/func/SS: 0 pins over; worst _304355__leaf25/SE 0.273 ns (at most 0.32)
+   clocks       slew/func/TT: 39.203 ps (at most 60), u_solver.estimate_q[10][62]$_DFF_P_/CLK; 0 of 17975 pins over
+   ir           drop/VDD: 1.1059 % (at most 3), 7.74 mV at g_lane[2].u_lane.u_resid.ram
+                drop/VSS: 1.0954 % (at most 3), 7.67 mV at g_lane[0].u_lane.u_resid.ram
+   routing      opens: 0 of 176603 signal nets open; rules: 0 violations
+   power        total: 106.8 mW on the run case=workload,max_cycles_per_re=261, mode func, corner TT
+
+.. table:: Sign-off figures of r12 and r20
+
+   ==============================  ==================  ==================
+   figure                          r12 (83111d3)       r20 (392a93b)
+   ==============================  ==================  ==================
+   setup WNS, SS / TT / FF, func   -11.6 / 160.5 /     2.35 / 165.4 /
+                                   225.4 ps            238.2 ps
+   hold WNS, SS / TT / FF          9.6 / 8.4 / -0.47   12.6 / 10.5 / 3.65
+                                   ps                  ps
+   setup TNS at SS                 -11.6 ps            0
+   slew at SS, worst               358.5 ps, 14 over   273.0 ps, 0 over
+   clock slew at TT, worst         136.25 ps, 18 over  39.2 ps, 0 over
+   register skew at SS             95.4 ps             55.2 ps
+   latest register at SS           416.1 ps            334.5 ps
+   static drop VDD / VSS           1.71% / 1.48%       1.11% / 1.10%
+   SLVT / RVT                      13.81% / 60.71%     11.51% / 61.83%
+   cell leakage at TT, after       493.1 uW            325.5 uW
+   rtl                             open                pass
+   ==============================  ==================  ==================
+
+Shift mode has the same hold figures as ``func``, and setup slack of 5,134
+ps or more at its 10 ns period. The own checks beside it: ``check-floorplan``,
+``check-vt``, ``scan-shift`` (963 cycles) and ``xcheck`` (four cases)
+passed; ``check-clock`` failed on the SRAM advance alone::
+
+   skew        55.2 ps, registers alone
+   latest     334.5 ps  u_solver.estimate_q[3][13]$_DFF_P_/CLK
+   FAIL u_terms.u_sram.ram/clk clocked at 210.5 ps, target 222.8 ps within 10
+   FAIL g_lane[2].u_lane.u_chan.ram/clk clocked at 241.5 ps, target 222.8 ps within 10
+
+so ``make signoff`` exited with status 2. The miss stands in
+``signoff/pending`` as ``sram_clock_advance``.
+
+The trunk's layers were read by a probe of ``final.odb`` (each clock net's
+wire length by layer, from its routed shapes): the port net and the three
+trunk nets carry 0.34 to 1.04 um each on M3 to M5, at the buffers' pins,
+and the rest on M6 and M7 (72 to 78 um for each trunk net, 2.5 um for
+the port net). The tree's other
+non-leaf nets carry up to 7.84 um below M6 (``clknet_3_2_0_clk_split6``).
+
+@RELEASE@
+
