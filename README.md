@@ -41,16 +41,16 @@ in `runs/README.rst`.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| bit-exact LLRs against the model | all bench runs | 10 of 10 runs pass on the RTL (13 of 13 items) | r20 sign-off run |
-| gate simulation | bench on the final netlist | 20 of 20 runs pass on the final netlist, from random starts and all ones; equivalence to the synthesized netlist proved | r20 sign-off run |
+| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 13 of 13 items | r20 sign-off run |
+| gate simulation | bench on the final netlist | gatesim passes on the final netlist, 20 of 20 items; equivalence to the synthesized netlist proved (6 of 6) | r20 sign-off run |
 | RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 2,624 of 55,653 compare points rest on 20,000 random cycles, the rest proved | r20 sign-off run |
 | sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | r20 sign-off run |
-| line and branch coverage | 90% | 99.6% and 98.7% (the RTL is unchanged since) | de3d975, `signoff run --only coverage,mutants` |
+| line and branch coverage | 90% | 99.6% and 98.7% | r20 sign-off run |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r20 sign-off run |
 | clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 2.35 ps at SS, 165.4 ps at TT, 238.2 ps at FF (`func`); TNS 0 | r20 sign-off run |
 | hold | no violation | met by 3.65 ps at FF, 10.5 ps at TT, 12.6 ps at SS, in `func` and `shift` | r20 sign-off run |
 | shift mode | 100 MHz | setup met by 5,134 ps at SS; hold as above | r20 sign-off run |
-| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; the flow read 273.0 ps at worst | r20 sign-off run |
+| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 273.0 ps at `_304355__leaf25/SE`, capacitance 15.3 of 23.0 fF | r20 sign-off run |
 | clock slew | 60 ps at TT | 39.2 ps at worst (`u_solver.estimate_q[10][62]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.2 ps of the mean arrival | r20 sign-off run |
 | skew and insertion delay | 80 ps and 350 ps at SS | register skew 55.2 ps, latest register 334.5 ps (`make check-clock` on the extraction) | r20 |
 | SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 8 of 10 within; the terms SRAM 12.3 ps early, lane 2's channel SRAM 18.7 ps late | r20, `make check-clock` |
@@ -108,9 +108,10 @@ Still open:
 - **RTL proof:** 2,624 of 55,653 compare points, in the lanes'
   accumulators, rest on 20,000 random cycles and are not proved.
 - **Mutants:** three survive (`g_lane[1].u_lane.command_antenna_q[2]`
-  inverted, a constant bit in `u_demap.level_valid_q`'s reset, and
-  `u_demap.dm_valid` inverted as the condition of `held_pair_q`); the
-  bars of 26 of 30 and 14 of 20 are met.
+  inverted, the reset value of `u_demap.level_valid_q` inverted, and
+  `u_demap.dm_valid` inverted as the enable of `held_pair_q`). The bars
+  of 26 of 30 and 14 of 20 are met, and `tests/README.rst` gives for each
+  the reason no input exposes it, without a proof from the tool.
 - **Non-leaf clock nets** other than the trunk carry up to 7.8 um of wire
   below M6 at their pins and around the grid's via stacks, where the
   specification routes them on M6 and M7.
@@ -150,8 +151,8 @@ with an empty HOME and 8 threads it passed all six steps in 727 s (12.1
 minutes; the flow through global placement 581 s, the sources' sign-off
 254 s beside it, the early sign-off 142 s), within the requirements' 20
 minutes. The machine ran r19's flow beside it. The 1,436 s measured at
-01715ff came from the same steps on a slower machine, where synthesis alone
-took 9.6 minutes against 4.8 here.
+01715ff ran the same steps on an earlier session's machine, on which r18's
+synthesis of the same netlist took 9.6 minutes against 4.8 here.
 
 The design is one flat level, so the requirements' flat timing across a
 hierarchy does not apply.
