@@ -34,13 +34,14 @@ Round 2 buffered 4 nets with 3 cells, resized 4 cells for setup (-4.38 ps
 at 8 endpoints to +4.18 ps on its estimate) and added 6 hold buffers
 (-5.05 ps at 6 endpoints to +3.64 ps); the router took 380 violations after
 its first pass to none. Round 3 buffered 2 nets with 1 cell and resized 3;
-151 violations after the first pass, none at the end. Round 2 cured r19's
-49 SE pins but left 60 others at up to 456.2 ps: a probe on round 2's
-database traced all 60 to one net, ``net10924``, whose BUFx24 drives 96
-SE pins of flops and clock gates; 52.8 ps at the driver and 456.2 ps at
+151 violations after the first pass, none at the end. After round 2, 60 SE
+pins were over the bar, at up to 456.2 ps. A probe on round 2's database
+traced all 60 to one net, ``net10924``, whose BUFx24 drives 96 SE pins of
+flops and clock gates: 52.8 ps at the driver and 456.2 ps at
 ``_304268_/SE`` after 141.7 ps of wire delay, with 25.9 fF of wire on M2
-to M6. Round 2 had routed it again because a cell on it had moved. Round 3
-split it.
+to M6. Some of its pins were among round 1's 49 already
+(``_304268_/SE`` at 342.9 ps in r19). Round 2's repair did not split it
+and its slew rose by 113 ps; why was not traced. Round 3 split it.
 
 The rounds took 35, 25 and 22 minutes, the first beside r19's sign-off
 run.
