@@ -142,5 +142,13 @@ and the rest on M6 and M7 (72 to 78 um for each trunk net, 2.5 um for
 the port net). The tree's other
 non-leaf nets carry up to 7.84 um below M6 (``clknet_3_2_0_clk_split6``).
 
-@RELEASE@
+Release run
+-----------
+
+``signoff run signoff/mud.toml --release -j 14 --out build/signoff/release``
+on the same build, started at 21:19 UTC, passed every check in 3,833 s,
+``record`` among them (19 of 19 items, against ``runs/signoff.csv``)::
+
+   SIGNOFF PASS mud: 30 passed; not applicable: frozen, antenna, levels, faults
+
 

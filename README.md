@@ -18,7 +18,14 @@ The closing run r20 signs off. Its sign-off run
 
 and wrote `runs/signoff.csv`. The kit has no antenna rules, the block has
 no hardened sub-block, and the configuration freezes nothing and lists no
-fault runs. @RELEASE@
+fault runs. `signoff run signoff/mud.toml --release` on the
+same build, which holds the release bars and compares the recorded figures
+with `runs/signoff.csv`, ended with `SIGNOFF PASS mud: 30 passed; not
+applicable: frozen, antenna, levels, faults` in 3,833 s.
+
+Release 1.0 is this state of the repository, tagged `v1.0`: the RTL, the
+flow that built r20, the committed views of r20 (`views/`) and the
+integration notes (`doc/integration.rst`).
 
 The project's own checks ran beside it. Four passed (`check-floorplan`,
 `check-vt`, `scan-shift`, `xcheck`). `check-clock` passes register skew and
