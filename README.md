@@ -48,34 +48,34 @@ in `runs/README.rst`.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 13 of 13 items | r20 sign-off run |
-| gate simulation | bench on the final netlist | gatesim passes on the final netlist, 20 of 20 items; equivalence to the synthesized netlist proved (6 of 6) | r20 sign-off run |
-| RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 2,624 of 55,653 compare points rest on 20,000 random cycles, the rest proved | r20 sign-off run |
-| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | r20 sign-off run |
-| line and branch coverage | 90% | 99.6% and 98.7% | r20 sign-off run |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r20 sign-off run |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 2.35 ps at SS, 165.4 ps at TT, 238.2 ps at FF (`func`); TNS 0 | r20 sign-off run |
-| hold | no violation | met by 3.65 ps at FF, 10.5 ps at TT, 12.6 ps at SS, in `func` and `shift` | r20 sign-off run |
-| shift mode | 100 MHz | setup met by 5,134 ps at SS; hold as above | r20 sign-off run |
-| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 273.0 ps at `_304355__leaf25/SE`, capacitance 15.3 of 23.0 fF | r20 sign-off run |
-| clock slew | 60 ps at TT | 39.2 ps at worst (`u_solver.estimate_q[10][62]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.2 ps of the mean arrival | r20 sign-off run |
-| skew and insertion delay | 80 ps and 350 ps at SS | register skew 55.2 ps, latest register 334.5 ps (`make check-clock` on the extraction) | r20 |
-| SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 8 of 10 within; the terms SRAM 12.3 ps early, lane 2's channel SRAM 18.7 ps late | r20, `make check-clock` |
-| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 1.0 um a net of pin access on M3 to M5 | r20, probe of `final.odb` (`runs/r20-closing-run.rst`) |
-| cells | about 50,000 planned, sign-off setting 150,000 | 163,619 synthesized (17,975 flops), 175,820 in the final database (taps aside); size passes | r20 |
-| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 56% placed, 59% routed | r19, r20 |
-| scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | r20 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.51%, LVT 26.66%, RVT 61.83% in the signed database (`make check-vt`) | r20 |
-| leakage at TT | reported before and after recovery | standard cells 518.5 uW before, 325.5 uW after; 1,807.2 and 1,614.2 uW with SRAMs and taps (estimates: typical-only SRAM views) | r20 |
-| power | reported | 106.8 mW at TT on the workload (internal 60.5, switching 20.2, leakage 1.6; SRAMs 63.7, clock network 8.9); an estimate, the SRAM views being typical only | r20 sign-off run |
-| power grid | M8 and M9 | one mesh of M8 and M9 straps over the whole core, the SRAM grids joined to it; grid check passes, 7 of 7 items | r20 sign-off run |
-| static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | r20 sign-off run |
-| routing | no overflow, no violation | global route 0 overflow (24.8% of resources); detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 176,603 signal nets open, no short), 977,352 um of signal wire and 1,831,669 vias | r19, r20 |
-| DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | r20 sign-off run |
-| four-state check | no control output unknown after reset | all four cases pass: `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808 (`make xcheck` on the synthesized netlist) | r20 |
-| hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | r20 sign-off run |
+| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 13 of 13 items | 392a93b, r20 sign-off run |
+| gate simulation | bench on the final netlist | gatesim passes on the final netlist, 20 of 20 items; equivalence to the synthesized netlist proved (6 of 6) | 392a93b, r20 sign-off run |
+| RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 2,624 of 55,653 compare points rest on 20,000 random cycles, the rest proved | 392a93b, r20 sign-off run |
+| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | 392a93b, r20 sign-off run |
+| line and branch coverage | 90% | 99.6% and 98.7% | 392a93b, r20 sign-off run |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 392a93b, r20 sign-off run |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 2.35 ps at SS, 165.4 ps at TT, 238.2 ps at FF (`func`); TNS 0 | 392a93b, r20 sign-off run |
+| hold | no violation | met by 3.65 ps at FF, 10.5 ps at TT, 12.6 ps at SS, in `func` and `shift` | 392a93b, r20 sign-off run |
+| shift mode | 100 MHz | setup met by 5,134 ps at SS; hold as above | 392a93b, r20 sign-off run |
+| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 273.0 ps at `_304355__leaf25/SE`, capacitance 15.3 of 23.0 fF | 392a93b, r20 sign-off run |
+| clock slew | 60 ps at TT | 39.2 ps at worst (`u_solver.estimate_q[10][62]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.2 ps of the mean arrival | 392a93b, r20 sign-off run |
+| skew and insertion delay | 80 ps and 350 ps at SS | register skew 55.2 ps, latest register 334.5 ps (`make check-clock` on the extraction) | 392a93b, r20 `make check-clock` |
+| SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 8 of 10 within; the terms SRAM 12.3 ps early, lane 2's channel SRAM 18.7 ps late | 392a93b, r20 `make check-clock` |
+| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 1.0 um a net of pin access on M3 to M5 | 392a93b, r20, probe of `final.odb` (`runs/r20-closing-run.rst`) |
+| cells | about 50,000 planned, sign-off setting 150,000 | 163,619 synthesized (17,975 flops), 175,820 in the final database (taps aside); size passes | 3b3d9d3, r19 (synthesis); 8249ccb, r20 (final database) |
+| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 56% placed, 59% routed | 3b3d9d3, r19 (floorplan to global route) |
+| scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | 392a93b, r20 `make check-floorplan`, `make scan-shift` |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.51%, LVT 26.66%, RVT 61.83% in the signed database (`make check-vt`) | 8249ccb, r20 leakage stage; 392a93b, r20 `make check-vt` |
+| leakage at TT | reported before and after recovery | standard cells 518.5 uW before, 325.5 uW after; 1,807.2 and 1,614.2 uW with SRAMs and taps (estimates: typical-only SRAM views) | 8249ccb, r20 leakage stage |
+| power | reported | 106.8 mW at TT on the workload (internal 60.5, switching 20.2, leakage 1.6; SRAMs 63.7, clock network 8.9); an estimate, the SRAM views being typical only | 392a93b, r20 sign-off run |
+| power grid | M8 and M9 | one mesh of M8 and M9 straps over the whole core, the SRAM grids joined to it; grid check passes, 7 of 7 items | 392a93b, r20 sign-off run |
+| static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | 392a93b, r20 sign-off run |
+| routing | no overflow, no violation | global route 0 overflow (24.8% of resources); detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 176,603 signal nets open, no short), 977,352 um of signal wire and 1,831,669 vias | 3b3d9d3, r19 (global and detailed route); 8249ccb, r20 (ECO); 392a93b, r20 sign-off run |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | 392a93b, r20 sign-off run |
+| four-state check | no control output unknown after reset | all four cases pass: `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808 (`make xcheck` on the synthesized netlist) | 392a93b, r20 `make xcheck` (netlist of 3b3d9d3, r19) |
+| hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 392a93b, r20 sign-off run |
 | CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 727 s with 8 threads | 894db47, `.ci/run` |
-| `make signoff` | one command from a clean checkout, at most 6 hours | not run as one command to its verdict; its parts add to 4 hours 21 minutes on this machine, below | r19, r20 |
+| `make signoff` | one command from a clean checkout, at most 6 hours | not run as one command to its verdict; its parts add to 4 hours 21 minutes on this machine, below | 3b3d9d3, r19 (stages 1 to 8); 8249ccb and 392a93b, r20 (the rest and the sign-off run) |
 
 ## Closed and open
 
@@ -125,6 +125,14 @@ Still open:
 - **Incremental global routing** stopped twice with GRT-0229 in r14; global
   route repairs in one round with a fresh route instead, and the cause is
   not found.
+- **Not run or only partly run:** CI was last run at 894db47 and not again
+  at the release commit, whose later changes lie outside CI's steps (the
+  ECO stage, documents, views, `scripts/port_timing.py`). Sign-off's DRC
+  judges 107 of the die's 532 windows, as configured. The four-state check
+  runs on the synthesized netlist, not the final one. The port timing of
+  the models and of sign-off were compared by port group, not path by
+  path. Power and IR drop are estimates, the SRAM views being typical
+  only.
 
 ## Run time of `make signoff`
 
@@ -137,11 +145,11 @@ leaves unchanged, and ran the rest. Their parts on this machine (15 cores,
 
 | part | minutes | run |
 |---|---|---|
-| synthesis to detailed routing | 89 | r19 |
-| routed ECO, three rounds (the first beside r19's sign-off run) | 82 | r20 |
-| leakage recovery, final stage, views | 21 | r20 |
-| sign-off run with the own checks beside it | 69 | r20 |
-| total | 261 | |
+| synthesis to detailed routing | 89 | 3b3d9d3, r19 |
+| routed ECO, three rounds (the first beside r19's sign-off run) | 82 | 8249ccb, r20 |
+| leakage recovery, final stage, views | 21 | 8249ccb, r20 |
+| sign-off run with the own checks beside it | 69 | 392a93b, r20 |
+| total | 261 | r19, r20 |
 
 The sum, 4 hours 21 minutes, is within the 6-hour target. The ECO's first
 round took 35 minutes beside another run, where r19's single round alone
