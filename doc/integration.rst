@@ -18,8 +18,9 @@ database, its DEF and the GDS. The Liberty models come from one OpenROAD
 session for each corner, because with both corners loaded the fast model
 takes the slow clock-to-output. They are written from the functional
 constraints without ``set_driving_cell``, since a driver on ``clk`` would be
-counted into every arc. The make variable ``VIEW_RUN`` (``r20`` for the committed views) names
-the run in the generated files.
+counted into every arc. The generated files name their generator but no
+run, so that a rebuild from the same sources gives the same files; the
+committed copies in ``views/`` were written from run r20's final database.
 
 .. table:: Views
 

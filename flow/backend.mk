@@ -33,7 +33,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
 # threads, in up to three rounds: a round after the first repairs what the
 # extraction of the round before still finds, and ends at once if nothing.
 $(BUILD)/9_eco.sha256: private STAMP_EXTRA = route threads $(ROUTE_THREADS)
-$(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl flow/extract.tcl constraints/func.sdc FORCE
+$(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl flow/sram_clock.tcl flow/extract.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef &: $(BUILD)/9_eco.sha256
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=1 openroad -no_init -exit flow/eco.tcl,9_eco)
@@ -54,16 +54,12 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds &: $(BUILD)/final.sha25
 	$(call run,openroad -no_init -exit flow/final.tcl,final)
 
 # One session a corner; the slow one also writes the corner-free views.
-# The views name the run that made them, so the committed copies in views/
-# say which database they describe: set VIEW_RUN for a new run.
-VIEW_RUN ?= r12
-$(BUILD)/views.sha256: private STAMP_EXTRA = view run $(VIEW_RUN)
 $(BUILD)/views.sha256: $(BUILD)/final.odb flow/kit.tcl flow/settings.tcl flow/backend_settings.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
 $(VIEWS) &: $(BUILD)/views.sha256
-	$(call run,VIEW_CORNER=ss VIEW_RUN=$(VIEW_RUN) openroad -no_init -exit flow/views.tcl,views_ss)
+	$(call run,VIEW_CORNER=ss openroad -no_init -exit flow/views.tcl,views_ss)
 $(BUILD)/final_ff.lib: $(BUILD)/views.sha256 $(BUILD)/final.spef
-	$(call run,VIEW_CORNER=ff VIEW_RUN=$(VIEW_RUN) openroad -no_init -exit flow/views.tcl,views_ff)
+	$(call run,VIEW_CORNER=ff openroad -no_init -exit flow/views.tcl,views_ff)
 
 # own checks
 # NETLIST, DB and SPEF point a check at an earlier stage, and CHECKS puts

@@ -13,6 +13,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_delays 6
 set macro_clock_tolerance 10
+# the routed ECO sets each SRAM within this of the target (flow/sram_clock.tcl),
+# leaving the rest of the tolerance to the extraction after its route
+set macro_clock_aim 5
 set macro_clock_step 30
 set macro_clock_chain 60
 

@@ -116,6 +116,15 @@ dict for {net insts} $groups {
 }
 puts "eco: $clock_buffers clock buffers for [llength [join [dict values $groups]]] register clock pins"
 
+# The SRAMs' clock advance on the extraction (flow/sram_clock.tcl), in the
+# first round only: the later rounds' parasitics of new nets are placement
+# estimates.
+set retimed {}
+if {$round == 1} {
+    source flow/sram_clock.tcl
+    set retimed [retime_sram_clocks $block $summary]
+}
+
 # Slew and capacitance with the margin that the sign-off extraction takes
 # off the flow's (r11: 358.5 ps in sign-off where the flow read 322.9 ps),
 # then setup and hold with a small margin each. Buffers are not removed and
@@ -175,6 +184,10 @@ foreach name [dict keys $changed] {
             route_again [$iterm getNet]
         }
     }
+}
+# nets that lost a delay buffer of an SRAM's clock chain
+foreach name $retimed {
+    route_again [$block findNet $name]
 }
 global_connect
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt

@@ -54,7 +54,7 @@ to = ["u_reset_sync.reset_meta"]
 modes = ["func"]
 reason = "rst_n is asynchronous and enters a two-flop synchronizer, whose output resets the logic synchronously"
 
-# hand-off views, committed from the run that VIEW_RUN names in flow/backend.mk
+# hand-off views; doc/integration.rst names the run that made the committed copies
 [[rebuilt]]
 committed = "views/mud_top.lef"
 built = "build/mud/final.lef"
