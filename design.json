@@ -32,6 +32,7 @@
       "+case=modulations",
       "+case=modulations +stall=1 +seed=1",
       "+case=reset",
+      "+case=reset_window +reset_traffic=1",
       "+case=noise_change",
       "+case=short_groups +max_drain=5356",
       "+case=malformed",

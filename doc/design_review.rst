@@ -45,7 +45,7 @@ it.
      - ``rst_n`` falls before edge 1. The ports accept beats until edge 4, and those beats are then lost. A pulse shorter than a clock period is never seen.
      - medium
      - The port handshake registers take the unit reset of the logic behind them. The specification gives the three-cycle latency, a minimum low time of four cycles, and that a reset discards everything in flight.
-     - Bench run ``case=reset``: reset in mid-packet on both streams, an assertion that no handshake occurs while the reset is in effect, and a transfer on each port in the first cycle after it ends.
+     - Bench run ``case=reset``: reset in mid-packet on both streams, an assertion that no handshake occurs while the reset is in effect, and a transfer on each port in the first cycle after it ends. Bench run ``case=reset_window +reset_traffic=1``: three beats are taken after ``rst_n`` falls at each of three resets, completing a channel packet, a symbol packet that closes a group and a configuration packet, and none of them has an effect after the reset.
    * - 6
      - At two lanes a lane holds 16 antennas, so eight slots need 512 channel words in a 256-word macro and the residual needs 128 words in a 64-word macro.
      - medium

@@ -223,6 +223,44 @@ def reset():
     return case
 
 
+# Each reset point follows the last beat of a packet, so that under
+# +reset_traffic=1 the bench offers the packet's end while the reset is pending.
+def reset_window():
+    case = Case("reset_window", 108)
+    first = case.block(18.0)
+    case.configure(1, first["noise"], first["modulations"])
+    case.load(1, first["columns"])
+    case.group(1, 2, [1, 2, 3, 4], first)
+    stranger = case.block(16.0)
+    case.load(3, stranger["columns"])
+    case.reset()
+
+    # slot 3 was unloaded by the reset, so this packet is dropped
+    case.send(3, 2, 10, case.samples(stranger), close=1)
+    second = case.block(22.0)
+    case.configure(4, second["noise"], second["modulations"])
+    case.load(4, second["columns"])
+    case.group(4, 5, [20, 21, 22, 23], second)
+    case.group(4, 5, [24], second, close=1)
+    case.reset()
+
+    third = case.block(12.0)
+    case.configure(4, third["noise"], third["modulations"])
+    case.load(4, third["columns"])
+    case.group(4, 5, [30, 31, 32, 33], third)
+    fourth = case.block(20.0, modulations=[QAM64, QAM16] * 4)
+    case.configure(7, fourth["noise"], [QAM16] * USERS)
+    case.configure(7, 4 * fourth["noise"] + 100, fourth["modulations"])
+    case.reset()
+
+    # slot 7 runs on the reset defaults
+    case.load(7, fourth["columns"])
+    defaults = [QPSK] * USERS
+    case.group(7, 7, [50, 51, 52, 53], fourth, modulations=defaults)
+    case.group(7, 7, [54, 55], fourth, close=1, modulations=defaults)
+    return case
+
+
 def noise_change():
     case = Case("noise_change", 104)
     block = case.block(10.0)
@@ -455,7 +493,7 @@ def extremes():
     return case
 
 
-CASES = (workload, modulations, reset, noise_change, short_groups, malformed, extremes)
+CASES = (workload, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes)
 
 
 def main():

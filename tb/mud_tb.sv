@@ -4,6 +4,7 @@ module mud_tb;
   localparam int MAX_SEGMENTS = 64;
   localparam int INITIAL_RESET_CYCLES = 8;
   localparam int RESET_LOW_CYCLES = 6;
+  localparam int WINDOW_BEATS = 3;
   localparam longint SETTLE_CYCLES = 32;
   localparam longint QUIET_CYCLES = 1500;
   localparam longint PROGRESS_LIMIT = 20000;
@@ -61,6 +62,7 @@ module mud_tb;
 
   logic [71:0] in_mem [0:DEPTH-1];
   logic [71:0] out_mem [0:DEPTH-1];
+  bit window_start [0:DEPTH-1];
 
   string case_name;
   string in_path;
@@ -72,6 +74,7 @@ module mud_tb;
   longint max_cycles;
   real max_cycles_per_re;
   longint max_drain;
+  int reset_traffic;
   bit setup_done;
   bit failed;
 
@@ -121,6 +124,10 @@ module mud_tb;
   realtime last_out_time;
   longint last_progress_cycle;
   int resets_done;
+  bit window_pending;
+  bit window_open;
+  int window_taken;
+  int window_total;
 
   task automatic fail(input string reason);
     if (failed) return;
@@ -151,6 +158,7 @@ module mud_tb;
     for (int i = 0; i < DEPTH; i++) begin
       in_mem[i] = UNREAD;
       out_mem[i] = UNREAD;
+      window_start[i] = 0;
     end
 
     in_path = $sformatf("tests/cases/%0s/in.hex", case_name);
@@ -209,6 +217,17 @@ module mud_tb;
     end
     if (segment_count != in_resets + 1)
       fail($sformatf("%0s has %0d reset points but %0s has %0d", in_path, in_resets, out_path, segment_count - 1));
+
+    // beats held back for the reset window
+    if (reset_traffic != 0) begin
+      for (int i = 0; i < DEPTH && in_mem[i][71:68] != KIND_END; i++) begin
+        int first;
+        if (in_mem[i][71:68] != KIND_RESET) continue;
+        first = i;
+        while (first > 0 && i - first < WINDOW_BEATS && in_mem[first - 1][71:68] == KIND_BEAT) first--;
+        if (first < i) window_start[first] = 1;
+      end
+    end
 
     if (max_cycles == 0)
       max_cycles = 100000 + 2 * idle_total + 40 * longint'(in_beats) + 500 * longint'(out_beats);
@@ -269,6 +288,10 @@ module mud_tb;
       if (rate > max_cycles_per_re)
         fail($sformatf("%.2f cycles per subcarrier-symbol exceeds %.2f", rate, max_cycles_per_re));
     end
+    if (reset_traffic != 0) begin
+      $display("input beats taken between the fall of rst_n and the reset: %0d at %0d resets", window_total, resets_done);
+      if (window_total == 0) fail("no input beat was taken between the fall of rst_n and the reset");
+    end
     if (failed) return;
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
@@ -299,6 +322,8 @@ module mud_tb;
     void'($value$plusargs("max_cycles_per_re=%f", max_cycles_per_re));
     max_drain = 0;
     void'($value$plusargs("max_drain=%d", max_drain));
+    reset_traffic = 0;
+    void'($value$plusargs("reset_traffic=%d", reset_traffic));
     if (period_ns <= 0.0) fail("+period_ns must be positive");
 
     load_case();
@@ -338,6 +363,10 @@ module mud_tb;
     last_out_time = 0;
     last_progress_cycle = 0;
     resets_done = 0;
+    window_pending = 0;
+    window_open = 0;
+    window_taken = 0;
+    window_total = 0;
     skip_checks();
 
     half_period = period_ns * 1ns / 2.0;
@@ -453,6 +482,7 @@ module mud_tb;
       taken++;
       last_in_cycle = cycle;
       tvalid_q = 1'b0;
+      if (window_open && !rst_q && low_edges <= 3) window_taken++;
     end
 
     if (in_taken || out_taken || gap_left > 0 || phase == PHASE_RESET_LOW || phase == PHASE_RESET_RISE)
@@ -486,9 +516,14 @@ module mud_tb;
         word = in_mem[in_index];
         case (word[71:68])
           KIND_BEAT: begin
-            tvalid_q = 1'b1;
-            tdata_q = word[63:0];
-            tlast_q = word[64];
+            if (window_start[in_index]) begin
+              window_pending = 1;
+              phase = PHASE_RESET_WAIT;
+            end else begin
+              tvalid_q = 1'b1;
+              tdata_q = word[63:0];
+              tlast_q = word[64];
+            end
           end
           KIND_IDLE: begin
             in_index++;
@@ -513,6 +548,26 @@ module mud_tb;
       rst_q = 1'b0;
       switch_pending = 1;
       phase = PHASE_RESET_LOW;
+      window_open = window_pending;
+      window_pending = 0;
+      window_taken = 0;
+    end
+
+    // held beats until the reset takes effect
+    if (window_open) begin
+      if (in_reset) begin
+        $display("reset %0d: %0d input beats taken between the fall of rst_n and the reset", resets_done + 1,
+                 window_taken);
+        window_total += window_taken;
+        window_open = 0;
+        tvalid_q = 1'b0;
+        while (in_mem[in_index][71:68] == KIND_BEAT) in_index++;
+        in_index++;
+      end else if (!tvalid_q && in_mem[in_index][71:68] == KIND_BEAT) begin
+        tvalid_q = 1'b1;
+        tdata_q = in_mem[in_index][63:0];
+        tlast_q = in_mem[in_index][64];
+      end
     end
 
     if (phase == PHASE_DONE && out_mem[out_index][71:68] == KIND_END &&
