@@ -808,8 +808,14 @@ put several buffers on each of some 2,000 SRAM input pins. Each SRAM's clock
 pins take a ``BUFx24`` of their own, fed from the nearest net of the
 buffer tree above the leaf stage that is early enough through a second
 ``BUFx24`` at most 80 um from the pins, with delay buffers at the feed to
-reach the target. The SRAM clock pins are therefore left out of the
-register skew.
+reach the target. The tree stage sets these on placement estimates, on
+which the flops' median read about 30 ps later than on the extraction, so
+the first round of the routed ECO sets each SRAM again on the extracted
+parasitics. An SRAM more than 5 ps late loses delay buffers of its chain
+while each brings it nearer the target. One more than 5 ps early has the
+chain's cells moved to a slower Vt, one step and one cell at a time, and
+takes a delay buffer only when no such step is left. The SRAM clock pins
+are left out of the register skew.
 
 As built in run r20: the 305 clock gates of synthesis became 1,364 leaf
 gates, and the 415 ungated registers took 76 leaf buffers. No clock pin

@@ -30,8 +30,10 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha256
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/drt.tcl,8_route)
 
 # The ECO routes the nets of its new cells again, with the router's
-# threads, in up to three rounds: a round after the first repairs what the
+# threads, in up to five rounds: a round after the first repairs what the
 # extraction of the round before still finds, and ends at once if nothing.
+# A rerouted net of 96 scan-enable pins can come out far slower than its
+# estimate (r20's round 2, r21's round 3), and the next round splits it.
 $(BUILD)/9_eco.sha256: private STAMP_EXTRA = route threads $(ROUTE_THREADS)
 $(BUILD)/9_eco.sha256: $(BUILD)/8_route.odb $(BACKEND_TCL) flow/eco.tcl flow/sram_clock.tcl flow/extract.tcl constraints/func.sdc FORCE
 	$(stamp)
@@ -39,6 +41,8 @@ $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef &: $(BUILD)/9_eco.sha256
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=1 openroad -no_init -exit flow/eco.tcl,9_eco)
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=2 openroad -no_init -exit flow/eco.tcl,9_eco_2)
 	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=3 openroad -no_init -exit flow/eco.tcl,9_eco_3)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=4 openroad -no_init -exit flow/eco.tcl,9_eco_4)
+	$(call run,NUM_THREADS=$(ROUTE_THREADS) ECO_ROUND=5 openroad -no_init -exit flow/eco.tcl,9_eco_5)
 
 # leakage at TT is recorded on both sides of the recovery
 $(BUILD)/10_leakage.sha256: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef $(BACKEND_TCL) flow/leakage.tcl scripts/check_vt.tcl constraints/func.sdc FORCE
