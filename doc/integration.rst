@@ -20,7 +20,7 @@ takes the slow clock-to-output. They are written from the functional
 constraints without ``set_driving_cell``, since a driver on ``clk`` would be
 counted into every arc. The generated files name their generator but no
 run, so that a rebuild from the same sources gives the same files; the
-committed copies in ``views/`` were written from run r20's final database.
+committed copies in ``views/`` were written from run r21's final database.
 
 .. table:: Views
 
