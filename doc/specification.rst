@@ -817,18 +817,18 @@ chain's cells moved to a slower Vt, one step and one cell at a time, and
 takes a delay buffer only when no such step is left. The SRAM clock pins
 are left out of the register skew.
 
-As built in run r20: the 305 clock gates of synthesis became 1,364 leaf
+As built in run r21: the 305 clock gates of synthesis became 1,364 leaf
 gates, and the 415 ungated registers took 76 leaf buffers. No clock pin
-of 19,595 was over 65 ps at SS in the tree stage. The routed ECO added 5
-buffers for 40 register clock pins over 55 ps at SS on the extraction
-(``flow/eco.tcl``). ``make check-clock`` on the final database and its
-SPEF at SS reads 247 clock buffers, register skew 55.2 ps and the latest
-register at 334.5 ps, within both targets, with the flops' median at
-302.8 ps. Eight SRAMs are within 10 ps of their target of 222.8 ps; the
-terms SRAM is 12.3 ps early (210.5 ps) and lane 2's channel SRAM 18.7 ps
-late (241.5 ps), because the tree stage sets the feeds on its placement
-estimate, on which the flops' median read 332.1 ps. The trunk's three nets
-and the port net lie on M6 and M7 but for 0.3 to 1.0 um a net on M3 to M5
-where they reach the buffers' pins. The other clock nets that clock no
-register (tree levels, SRAM feeds) carry up to 7.8 um a net below M6, at
-their pins and around the grid's via stacks.
+of 19,595 was over 65 ps at SS in the tree stage. The routed ECO added 3
+buffers for 33 register clock pins over 55 ps at SS on the extraction
+(``flow/eco.tcl``), and set four SRAMs again (``flow/sram_clock.tcl``).
+``make check-clock`` on the final database and its SPEF at SS reads 243
+clock buffers, register skew 51.2 ps and the latest register at 331.3 ps,
+within both targets, with the flops' median at 303.7 ps. All ten SRAMs
+are within 10 ps of their target of 223.7 ps, from 5.0 ps early (lane 2's
+residual SRAM) to 6.6 ps late (lane 1's residual SRAM). A probe of r21's
+final database finds the trunk's three nets and the port net on M6 and M7
+but for 0.3 to 0.9 um a net on M3 to M5 where they reach the buffers'
+pins. The other clock nets that clock no register (tree levels, SRAM
+feeds) carry up to 8.1 um a net below M6, at their pins and around the
+grid's via stacks.

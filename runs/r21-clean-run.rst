@@ -54,3 +54,88 @@ the same placement. The cause was not traced. From there the stages differ
 slightly, as the global route shows (``grt_summary.rpt``, worst setup
 before repair -46.39 ps against -56.31 ps, after repair -32.68 ps in both,
 hold 8.85 against 8.96 ps).
+
+Routed ECO
+----------
+
+``build/mud/reports/eco_summary.rpt`` (flow's extraction; setup at SS,
+hold at FF)::
+
+   before: setup -37.0 ps, hold 2.7 ps, 174 slew and 0 capacitance violations
+   sram clock: flops' median 303.4 ps, target 223.4 ps, aim within 5.0 ps
+   sram clock: u_terms.u_sram.ram: 210.3 ps to 221.7 ps; clkbuf_macro_delay_0_0_0 BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_L, clkbuf_macro_delay_0_0_0 BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R
+   sram clock: g_lane\[3\].u_lane.u_chan.ram: 215.7 ps to 219.9 ps; clkbuf_macro_feed_3 BUFx24_ASAP7_75t_SL to BUFx24_ASAP7_75t_L
+   sram clock: g_lane\[2\].u_lane.u_resid.ram: 234.9 ps to 218.4 ps; removed clkbuf_macro_delay_4_2_0 (20.8 ps), clkbuf_macro_delay_4_1_0 BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_L
+   sram clock: g_lane\[2\].u_lane.u_chan.ram: 241.5 ps to 222.0 ps; removed clkbuf_macro_delay_5_2_0 (20.8 ps)
+   round 1: 3 clock buffers; 77 cells new, resized or moved; 157 nets routed again; detailed routing left 0 violations
+   after: setup -2.7 ps, hold 0.1 ps, 55 slew and 0 capacitance violations
+   round 2: 0 clock buffers; 24 cells new, resized or moved; 67 nets routed again; detailed routing left 0 violations
+   after: setup -3.7 ps, hold 3.0 ps, 10 slew and 0 capacitance violations
+   round 3: 0 clock buffers; 6 cells new, resized or moved; 18 nets routed again; detailed routing left 0 violations
+   after: setup 1.5 ps, hold 3.0 ps, 48 slew and 0 capacitance violations
+   round 4: 0 clock buffers; 2 cells new, resized or moved; 10 nets routed again; detailed routing left 0 violations
+   after: setup 2.1 ps, hold 3.0 ps, 0 slew and 0 capacitance violations
+   round 5: nothing left to repair
+
+The six SRAMs not shown were kept. Lane 2's residual SRAM, which the
+trial on r20 had left 9.9 ps late, read 11.5 ps late here: it lost one
+delay buffer and then took one step of Vt back.
+
+The make chain of a0b38ce ran three rounds. Round 3 ended with 48
+scan-enable pins over the 320 ps bar, at up to 358.9 ps, which sign-off's
+electrical check would fail. A probe of round 3's database traced all of
+them to one net, ``net10914``, whose ``BUFx24`` (``wire10934``) drives 96
+SE pins of flops and clock gates with 246 um of wire, 223 um of it on M2
+to M4, and reads 45.9 ps of slew at the driver. Round 3 had buffered four
+nets on placement estimates and routed 18 nets again, and this net came
+out far slower than its estimate, as ``net10924`` did in r20's round 2.
+Which of round 3's changes took the net into the reroute was not traced.
+
+The make was therefore stopped at 01:12:41 UTC, in leakage recovery, 2 h
+13 min after its start, because its verdict would have been a failure
+known in advance. Round 4 was run by hand in r21's build with the same
+script (``ECO_ROUND=4``), and round 5 found nothing to repair. 2c47b94
+puts rounds 4 and 5 into the make chain, so that the flow at that commit
+builds r21's ECO database. ``make views`` then ran leakage recovery, the
+final stage and the views in r21's checkout at 2c47b94, which changes no
+input of stages 1 to 9.
+
+Leakage recovery
+----------------
+
+``build/mud/reports/leakage_summary.rpt`` and ``build/mud/final_vt.rpt``
+(leakage at TT; estimates, the SRAM views being typical only)::
+
+   before: LVT 23182, RVT 108688, SLVT 43934 of 175804 cells; setup 2.1 ps, hold 3.0 ps
+   after:  LVT 46810, RVT 108688, SLVT 20306 of 175804 cells; setup 2.3 ps, hold 3.0 ps
+   SLVT 11.55% (at most 28.0%), RVT 61.82% (at least 30.0%)
+
+Standard-cell leakage went from 518.2 to 325.8 uW, and with SRAMs and taps
+from 1,806.9 to 1,614.5 uW.
+
+Stage times
+-----------
+
+.. table:: Stage times of r21, from the logs' times, in minutes
+
+   ================================  =======  =======
+   stage                             minutes  threads
+   ================================  =======  =======
+   synthesis                         3.2      8
+   floorplan, grid, scan             2.5      8
+   global placement                  1.7      8
+   placement                         7.2      8
+   clock tree                        12.2     8
+   global route                      8.5      8
+   detailed route                    29.0     14
+   routed ECO, rounds 1 to 3         60.4     14
+   routed ECO, rounds 4 and 5        19.0     14
+   leakage recovery                  12.4     8
+   final stage                       1.2      8
+   views                             5.0      8
+   ================================  =======  =======
+
+The flow took 2 h 42 min of tool time to the views. Each stage ran alone
+on the machine, and r21's stages up to the ECO ran in 65 minutes where
+r19's took 89 beside CI. The ECO's rounds, 17 to 21 minutes each, are
+now the largest part. Where a round spends its time was not measured.
