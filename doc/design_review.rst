@@ -80,49 +80,49 @@ it.
      - The sections do not say what the port budgets count from. Counted from the clock pin, an LLR output with 500 ps of budget would leave the launching register, clocked up to 350 ps late, about 120 ps at SS.
      - high
      - Fixed in the specification (Clock tree): the budgets count from the mean clock arrival at the registers, as ``constraints/func.sdc`` sets them, so the insertion delay is not charged to the ports.
-     - r20's sign-off run: every port path met in both modes at SS, TT and FF; the least port slacks are 27.6 ps at setup (``m_axis_tready``) and 26.4 ps at hold (``s_axis_tdata``), ``doc/integration.rst``.
+     - r21's sign-off run: every port path met in both modes at SS, TT and FF; the least port slacks are 27.1 ps at setup (``m_axis_tready``) and 26.9 ps at hold (``s_axis_tdata`` and ``s_axis_tlast``), ``doc/integration.rst``.
    * - 13
      - "Fed from the net of the nearest leaf gate" can be read as the gate's output, which would clock ungated registers through an unrelated enable.
      - high
      - Fixed in the wording: the leaf buffers of the ungated registers take the clock input net of the nearest leaf gate, as ``flow/cts.tcl`` connects them.
-     - r20's sign-off run: equivalence of the final netlist to the synthesized one (6 of 6 items), gate simulation of every bench run (20 of 20) and the RTL proof (7 of 7).
+     - r21's sign-off run: equivalence of the final netlist to the synthesized one (6 of 6 items), gate simulation of every bench run (22 of 22) and the RTL proof (7 of 7).
    * - 14
      - Skew is held only by an equal number of stages, and the leaf gates fed a level higher, the repeaters and clones of the slew repair and the SRAM feeds each break that balance without a measure.
      - high
      - Open. The tree stage reports the spread of the flops' clock latency (r14: 313.4 to 365.3 ps at SS on the placement estimate), but not for each kind of exception.
-     - ``make check-clock`` on r20's final database and SPEF at SS: register skew 55.2 ps against 80 ps, latest register 334.5 ps. The kinds of exception are not measured apart.
+     - ``make check-clock`` on r21's final database and SPEF at SS: register skew 51.2 ps against 80 ps, latest register 331.3 ps. The kinds of exception are not measured apart.
    * - 15
      - The integrator gets skew and insertion delay at SS only, with no FF figure, no statement of the stage at which they are measured, and no exact pin location.
      - medium
      - Partly answered in ``doc/integration.rst`` (insertion delay per corner from the r12 models, the pin's place and layer). The section itself still gives SS figures only.
-     - ``make check-clock`` on r20 (SS) and r20's Liberty views at SS and FF, whose figures ``doc/integration.rst`` gives with sign-off's mean arrival at SS, TT and FF.
+     - ``make check-clock`` on r21 (SS) and r21's Liberty views at SS and FF, whose figures ``doc/integration.rst`` gives with sign-off's mean arrival at SS, TT and FF.
    * - 16
      - The SRAMs' 80 ps advance is set and checked at SS only, while hold is checked at FF, and the hold lost on the SRAM outputs is not discussed.
      - medium
-     - No change. The advance is placed at SS by the tree stage; hold at FF on the SRAMs' inputs and outputs is part of sign-off's slack check. The SRAM views are typical only, so these figures are estimates.
-     - r20's sign-off run: hold met at FF in both modes by 3.65 ps. ``make check-clock`` on r20 finds two of ten SRAMs more than 10 ps off their target (``sram_clock_advance`` in ``signoff/pending``).
+     - The advance is placed at SS by the tree stage and set again on the extraction by the routed ECO's first round (``flow/sram_clock.tcl``); hold at FF on the SRAMs' inputs and outputs is part of sign-off's slack check. The SRAM views are typical only, so these figures are estimates.
+     - r21's sign-off run: hold met at FF in both modes by 3.0 ps. ``make check-clock`` on r21 finds all ten SRAMs within 10 ps of their target (5.0 ps early to 6.6 ps late). r20 had two of ten outside.
    * - 17
      - Chains are stitched by location with no lock-up latches, so a hop between leaf clusters carries their skew into a Q-to-SI path at FF, and the chains' inversion and the SRAMs' behaviour in shift are not stated.
      - medium
      - No change to the structure. Shift-mode hold at FF is in sign-off's slack check, and ``scripts/scan_chains.tcl`` traces each chain's inversion for the shift simulation. The SRAMs' behaviour in shift is not yet stated in the section.
-     - r20's sign-off run (hold in ``shift`` at FF met by 3.65 ps) and ``make scan-shift`` on r20's final netlist (every chain shifts, 963 cycles). The SRAMs' behaviour in shift is still not stated.
+     - r21's sign-off run (hold in ``shift`` at FF met by 3.0 ps) and ``make scan-shift`` on r21's final netlist (every chain shifts, 963 cycles). The SRAMs' behaviour in shift is still not stated.
    * - 18
      - One enable net now drives every clone of its gate, and the clock-gating check at a leaf gate is a stage tighter than a register path; the section gives no buffering rule for the enable nets.
      - medium
      - No change. The enable nets are buffered by the repair after the tree, which times the clock gates' enables; in the tree trial on r11's placement the worst paths after the tree were clone enables, repaired within its first iterations.
-     - r20's sign-off run: setup met at SS by 2.35 ps and hold at FF by 3.65 ps over every endpoint, the clock gates' enables included.
+     - r21's sign-off run: setup met at SS by 2.28 ps and hold at FF by 3.0 ps over every endpoint, the clock gates' enables included.
    * - 19
      - The 60 ps clock slew bar at TT and its 65 ps counterpart at SS rest on a conversion, and the 65 ps is held on the placement estimate only.
      - medium
      - No change. The 60 ps at TT is the sign-off command's clocks check; after routing the ECO stage buffers every register clock pin over 55 ps at SS.
-     - r20's sign-off run, clocks check: 39.2 ps at worst at TT, no register clock pin of 17,975 over 60 ps, in both modes.
+     - r21's sign-off run, clocks check: 40.05 ps at worst at TT, no register clock pin of 17,975 over 60 ps, in both modes.
    * - 20
      - The trunk's buffers are spaced along the diagonal, so the routed wire between two can be up to 1.4 times the spacing, with no rule for crossing an SRAM, and most non-leaf clock nets carry minimum width and spacing.
      - medium
      - Open. The trunk carries the ``clock_trunk`` rule (three times the width on M7, the minimum on M6, double spacing), the other non-leaf nets the tree builder's own rule.
-     - A probe of r20's ``final.odb``: the trunk's nets lie on M6 and M7 but for 0.3 to 1.0 um a net of pin access on M3 to M5; the other non-leaf clock nets carry up to 7.8 um a net below M6. Wire lengths against the buffers' spacing were not measured.
+     - A probe of r21's ``final.odb``: the trunk's nets lie on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5; the other non-leaf clock nets carry up to 8.1 um a net below M6. Wire lengths against the buffers' spacing were not measured.
    * - 21
      - The section does not say whether the SLVT clock cells count in the 28% SLVT limit or whether leakage recovery may swap them after the tree is closed.
      - low
      - Fixed in the specification: leakage recovery leaves the clock cells SLVT (``flow/leakage.tcl`` skips the clock network), and they count in the Vt mix.
-     - r20's ``leakage_after.rpt`` and ``make check-vt``: SLVT 11.51% with the clock cells counted.
+     - r21's ``leakage_after.rpt`` and ``make check-vt``: SLVT 11.55% with the clock cells counted.

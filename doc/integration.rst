@@ -4,10 +4,10 @@ Linlithgow-MUD integration
 The detector is one flat ASAP7 hard macro, ``mud_top``, with ten SRAM
 macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
 185.76 um, the long side horizontal, so that the chip's 24 copies stand in a
-row. Every figure below comes from run r20 (``runs/r20-closing-run.rst``;
-the views and sign-off run at 392a93b, sign-off figures recorded in
-``runs/signoff.csv``) unless another run is named. r20 is signed off
-(``SIGNOFF PASS``). Each committed view names the run that made it.
+row. Every figure below comes from run r21 (``runs/r21-clean-run.rst``;
+the views at 2c47b94, the sign-off run at 9f9b5b5, sign-off figures
+recorded in ``runs/signoff.csv``) unless another run is named. r21 is
+signed off (``SIGNOFF PASS``).
 
 Views
 -----
@@ -105,14 +105,14 @@ block's clock pin as a sink with the insertion delay of the block's
 registers, so that its own registers at the block's ports are clocked with
 the block's.
 
-.. table:: Clock insertion delay of r20
+.. table:: Clock insertion delay of r21
 
    ======  =================  ==================================
    corner  mean at registers  earliest and latest sink, model
    ======  =================  ==================================
-   SS      302.4 ps           198.7 ps, 332.9 ps
-   TT      245.3 ps           (no TT model)
-   FF      216.7 ps           142.1 ps, 238.8 ps
+   SS      303.2 ps           207.4 ps, 330.5 ps
+   TT      246.0 ps           (no TT model)
+   FF      217.5 ps           143.5 ps, 240.4 ps
    ======  =================  ==================================
 
 The means are sign-off's, with a ``BUFx4`` driving ``clk``. The earliest and
@@ -123,13 +123,12 @@ section and of the port timing tables are printed by ``scripts/port_timing.py``
 from the committed models, with the means as arguments.
 
 The ten SRAMs are clocked about 80 ps ahead of the flops' median arrival,
-because their inputs need 50 ps of hold. ``make check-clock`` on r20's final
-database and SPEF at SS reads the registers from 279.3 to 334.5 ps, a skew
-of 55.2 ps and a latest arrival of 334.5 ps, within the specification's
-80 ps and 350 ps, with the flops' median at 302.8 ps. The earliest sink is
-the terms SRAM's clock pin at 210.5 ps, 12.3 ps ahead of its target of
-222.8 ps, and lane 2's channel SRAM is 18.7 ps behind it (241.5 ps); the
-other eight are within 10 ps, as the specification asks.
+because their inputs need 50 ps of hold. ``make check-clock`` on r21's final
+database and SPEF at SS reads a register skew of 51.2 ps and a latest
+arrival of 331.3 ps, within the specification's 80 ps and 350 ps, with the
+flops' median at 303.7 ps. All ten SRAMs are within 10 ps of their target
+of 223.7 ps, from 218.7 ps (lane 2's residual SRAM) to 230.3 ps (lane 1's
+residual SRAM).
 
 Reset
 -----
@@ -187,7 +186,7 @@ number of flops gives out the complement of what it was given.
    ==========  =====  =========
 
 The chain lengths are those of ``make check-floorplan`` and ``make
-scan-shift`` on r20's final netlist, which shifted every chain in 963
+scan-shift`` on r21's final netlist, which shifted every chain in 963
 cycles. Chain ``i`` takes the ``i``-th of 20 vertical strips of flops from
 the west (Linlithgow-MUD detector specification, section Floorplan).
 
@@ -205,16 +204,16 @@ wide, 2.7 um pitch for each net) cross the whole core under M9 and join it
 at every crossing, so that M8 and M9 form one mesh; over each SRAM, M5
 straps join its supply stripes to that mesh (Linlithgow-MUD detector
 specification, section Floorplan). Signals use M2 to M7, and M8 and M9 over
-the block carry only the supplies. The figures are those of r20's abstract
+the block carry only the supplies. The figures are those of r21's abstract
 (``views/mud_top.lef``).
 
-Sign-off's static drop on r20, on the workload's power at TT with ideal
+Sign-off's static drop on r21, on the workload's power at TT with ideal
 supplies at the M9 straps, is 1.11% (7.74 mV) on VDD and 1.10% (7.67 mV) on
 VSS, against 3% per rail, both at the lanes' residual SRAMs. These are
 estimates, because the SRAM views are typical only. In the chip the drop of
 the top from its bumps to these straps adds to the block's, so the top must
 keep its own drop within the same 3% less the block's, which is 1.89% on
-VDD and 1.90% on VSS with r20's figures.
+VDD and 1.90% on VSS with r21's figures.
 
 Port timing
 -----------
@@ -223,7 +222,7 @@ The requirements give the ingress 400 ps of input delay and the LLR
 output 500 ps of output delay, counted from the mean clock arrival at the
 registers. ``s_axis_tready`` has 400 ps and ``m_axis_tready`` 500 ps. The
 margins in the table assume that the top's registers at these ports are
-clocked at the block's mean arrival (302.4 ps at SS, 216.7 ps at FF after
+clocked at the block's mean arrival (303.2 ps at SS, 217.5 ps at FF after
 the edge at ``clk``). Setup margin is 1,000 ps less the model's setup, the
 mean arrival, the budget and 30 ps of uncertainty. Output setup margin is
 1,000 ps plus the mean arrival, less the budget, 30 ps and the model's
@@ -233,53 +232,55 @@ and 10 ps for outputs. Model figures are the worst bit and edge, and
 clock-to-output is taken at the constraints' loads (10 fF on
 ``m_axis_tdata``, ``tvalid`` and ``tlast``, 4 fF elsewhere).
 
-.. table:: Port timing of r20 at the models' pins (ps)
+.. table:: Port timing of r21 at the models' pins (ps)
 
    =================  ======  =========  =======  ==============  =======  ===============
    ports              budget  SS setup   margin   FF hold         margin   sign-off slack,
                                                                            setup / hold
    =================  ======  =========  =======  ==============  =======  ===============
-   ``s_axis_tdata``   400     145.4      122.2    145.4           61.3     65.8 / 26.4
-   ``s_axis_tvalid``  400     127.9      139.7    134.8           71.9     90.7 / 37.2
-   ``s_axis_tlast``   400     44.0       223.6    145.9           60.8     276.4 / 26.5
-   ``m_axis_tready``  500     87.5       80.1     137.2           69.5     27.6 / 34.8
+   ``s_axis_tdata``   400     145.5      121.3    145.5           62.0     64.4 / 26.9
+   ``s_axis_tvalid``  400     128.1      138.7    134.1           73.4     85.6 / 38.4
+   ``s_axis_tlast``   400     43.8       223.0    146.1           61.4     273.9 / 26.9
+   ``m_axis_tready``  500     86.7       80.1     141.2           66.3     27.1 / 31.3
    =================  ======  =========  =======  ==============  =======  ===============
 
-.. table:: Clock-to-output of r20 at the models' pins (ps)
+.. table:: Clock-to-output of r21 at the models' pins (ps)
 
    =================  ======  ==========  =======  ==========  =======  ===============
    ports              budget  SS, worst   margin   FF, least   margin   sign-off slack,
                                                                         setup / hold
    =================  ======  ==========  =======  ==========  =======  ===============
-   ``m_axis_tdata``   500     478.5       293.9    295.8       69.1     311.1 / 49.0
-   ``m_axis_tvalid``  500     487.8       284.6    311.5       84.8     301.3 / 63.0
-   ``m_axis_tlast``   500     486.4       286.0    310.5       83.8     302.8 / 61.2
-   ``s_axis_tready``  400     428.2       444.2    282.7       56.0     447.3 / 44.0
+   ``m_axis_tdata``   500     481.2       292.0    297.1       69.6     309.6 / 49.4
+   ``m_axis_tvalid``  500     491.6       281.6    315.2       87.7     298.6 / 65.3
+   ``m_axis_tlast``   500     489.7       283.5    313.9       86.4     300.6 / 63.4
+   ``s_axis_tready``  400     428.7       444.5    283.2       55.7     448.0 / 43.8
    =================  ======  ==========  =======  ==========  =======  ===============
 
 Every port meets its budget in the models and in sign-off. The sign-off
 slacks come from flat timing of the netlist with its SPEF (setup at SS, hold
 at FF, ``func``), with a ``BUFx4`` driving every input and ``clk`` and with
 5% derates on cells and wires. The models carry neither, so their input
-margins are larger: 49 to 56 ps at setup on ``s_axis_tdata``,
+margins are larger: 53 to 57 ps at setup on ``s_axis_tdata``,
 ``s_axis_tvalid`` and ``m_axis_tready``, and 34 to 35 ps at hold on every
 input. The top should therefore time the input ports with the netlist and
 SPEF and not with the models alone. At ``s_axis_tlast`` the sign-off slack
-is 52.8 ps above the model's margin; the two were not compared path by
-path.
+is 50.9 ps above the model's margin; the two were not compared path by
+path. The sign-off slacks are the least of each port group in sign-off's
+timing tables (``build/signoff/mud/timing/func``), and the model figures
+come from ``python3 scripts/port_timing.py --mean-ss 303.2 --mean-ff 217.5``.
 
 Area, power and leakage
 -----------------------
 
-.. table:: Area and power of r20
+.. table:: Area and power of r21
 
    ==================================  ============  ================
    figure                              one copy      24 copies
    ==================================  ============  ================
    outline                             51,760 um2    1.242 mm2
-   standard cell area                  23,443 um2    0.563 mm2
+   standard cell area                  23,441 um2    0.563 mm2
    SRAM area                           5,511 um2     0.132 mm2
-   placed cells, taps and fill aside   175,820       4,219,680
+   placed cells, taps and fill aside   175,804       4,219,296
    power at TT on the workload         106.8 mW      2.56 W
    of which SRAMs                      63.7 mW       1.53 W
    leakage at TT                       1.61 mW       38.7 mW
@@ -290,21 +291,21 @@ workload. Leakage is the leakage stage's, with SRAMs and taps included
 (``build/mud/final_vt.rpt``). Both are estimates, because the SRAM views are
 typical only.
 
-Leakage recovery follows the ECO in the same database and moved 23,693
+Leakage recovery follows the ECO in the same database and moved 23,628
 cells from SLVT to LVT. The specification's limits are at most 28% SLVT and
 at least 30% RVT by cell count.
 
-.. table:: Vt mix and leakage at TT of r20
+.. table:: Vt mix and leakage at TT of r21
 
    ========  ===============  ===============  =============
    flavour   before           after            leakage after
    ========  ===============  ===============  =============
-   LVT       23,179 (13.2%)   46,872 (26.7%)   76.6 uW
-   RVT       108,707 (61.8%)  108,707 (61.8%)  8.3 uW
-   SLVT      43,934 (25.0%)   20,241 (11.5%)   240.6 uW
-   cells     175,820          175,820          325.5 uW
+   LVT       23,182 (13.2%)   46,810 (26.6%)   76.6 uW
+   RVT       108,688 (61.8%)  108,688 (61.8%)  8.3 uW
+   SLVT      43,934 (25.0%)   20,306 (11.6%)   240.9 uW
+   cells     175,804          175,804          325.8 uW
    ========  ===============  ===============  =============
 
-Leakage of the standard cells fell from 518.5 to 325.5 uW, and with SRAMs
-and taps from 1,807.2 to 1,614.2 uW. The 24 copies leak 7.8 mW in their
+Leakage of the standard cells fell from 518.2 to 325.8 uW, and with SRAMs
+and taps from 1,806.9 to 1,614.5 uW. The 24 copies leak 7.8 mW in their
 standard cells and 38.7 mW in all.
