@@ -31,6 +31,7 @@ reached. Records of the runs that decided something are beside this file.
    r18  3b3d9d3  global route     -32.68    -543      +9.0  0         \-      29,141      ``r18-closing-run``
    r19  3b3d9d3  final and views  -4.5      \-        -5.1  0         0       \-          ``r19-clean-run``
    r20  392a93b  sign-off run     +2.35     0         +3.7  0         0       23,443      ``r20-closing-run``
+   r21  9f9b5b5  sign-off run     +2.28     0         +3.0  0         0       23,441      ``r21-clean-run``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -97,7 +98,16 @@ recovery, and the router's count. Its sign-off run was stopped for want of
 memory, so it has no verdict. Run r20 takes r19's route through the ECO
 in three rounds (8249ccb), leakage recovery, the final stage and the views,
 and its sign-off run gives ``SIGNOFF PASS``; its area is sign-off's standard
-cell area. The layout picture ``layout.png`` is r20's final database.
+cell area.
+
+Run r21 is ``make signoff`` from a fresh clone of a0b38ce, which sets the
+SRAMs' clock advance again in the ECO's first round. It was stopped after
+the ECO's third round left 48 scan-enable pins over the slew bar; the
+fourth and fifth rounds ran by hand, and the stages after them and the
+sign-off run as make steps at 2c47b94 and 9f9b5b5. Its sign-off run gives
+``SIGNOFF PASS`` with every own check passing, and its area is sign-off's
+standard cell area. The layout picture ``layout.png`` is r21's final
+database.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

@@ -139,3 +139,71 @@ The flow took 2 h 42 min of tool time to the views. Each stage ran alone
 on the machine, and r21's stages up to the ECO ran in 65 minutes where
 r19's took 89 beside CI. The ECO's rounds, 17 to 21 minutes each, are
 now the largest part. Where a round spends its time was not measured.
+
+Sign-off
+--------
+
+r21's views were committed (9f9b5b5) before its sign-off run, because the
+views' port reference register moved with the database: r20's views name
+``u_solver.estimate_q[10][42]`` near a mean arrival of 302.4 ps and r21's
+``u_egress.entry_q[30][15]`` near 303.2 ps. ``make signoff
+NUM_THREADS=8 ROUTE_THREADS=14`` in r21's checkout at 9f9b5b5 found every
+stage up to date and ran the sign-off run and the own checks side by side,
+from 01:55:45 to 03:11:58 UTC (4,572 s). Its last line::
+
+   SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and ``make`` exited with status 0. Some lines of
+``build/signoff/mud/report.json``::
+
+   slack        setup/func/SS 0.002277 ns, u_solver.command_pair_q[0]$_DFF_P_/QN to u_solver.gs_s_q[2][2]$_SDFF_PP0_/D
+                hold/func/FF 0.003004 ns, g_lane[2].u_lane.acc_i_q[0][27]$_DFF_P_/QN to u_reduce.capture_i1_q[2][27]$_DFF_P_/D
+   electrical   slew/func/SS: 0 pins over; worst _304355__leaf24/SE 0.2825 ns (at most 0.32)
+   clocks       slew/func/TT: 40.05 ps (at most 60), u_ingress.chan_wr_data[45]$_SDFF_PP0_/CLK; 0 of 17975 pins over
+   ir           drop/VDD: 1.106 % (at most 3), 7.74 mV at g_lane[2].u_lane.u_resid.ram
+                drop/VSS: 1.0954 % (at most 3), 7.67 mV at g_lane[0].u_lane.u_resid.ram
+   routing      opens: 0 of 176587 signal nets open; rules: 0 violations
+   rebuilt      views/mud_top_func.sdc: equals build/mud/final_func.sdc
+   gatesim      final/case=reset_window,reset_traffic=1: passes from seed1, seed2, seed3, ones
+
+The own checks beside it::
+
+   check-floorplan  all floorplan and scan checks passed
+   check-clock      pass insertion delay 331.3 ps (at most 350), register skew 51.2 ps (at most 80), SRAMs within 10 ps of 223.7 ps
+   check-vt         pass Vt mix: SLVT 11.55% (at most 28.0%), RVT 61.82% (at least 30.0%)
+   scan-shift       PASS all 20 chains shift, 963 cycles
+   xcheck           malformed 5,843, noise_change 4,022, reset 808, short_groups 2,403 cycles, no unknown control output
+
+A probe of the SRAM pins on the final database and SPEF, with the own
+check's median (303.7 ps) and target (223.7 ps), read the ten SRAMs from
+218.7 ps (lane 2's residual SRAM, -5.0 ps) to 230.3 ps (lane 1's residual
+SRAM, +6.6 ps). A probe of the clock nets' routed shapes read the port net
+and the three trunk nets with 0.34 to 0.90 um each on M3 to M5, and the
+other non-leaf clock nets with up to 8.09 um below M6
+(``clknet_3_2_0_clk_split6``).
+
+.. table:: Sign-off figures of r20 and r21
+
+   ==============================  ==================  ==================
+   figure                          r20 (392a93b)       r21 (9f9b5b5)
+   ==============================  ==================  ==================
+   setup WNS, SS / TT / FF, func   2.35 / 165.4 /      2.28 / 164.9 /
+                                   238.2 ps            238.1 ps
+   hold WNS, SS / TT / FF          12.6 / 10.5 / 3.65  10.0 / 8.2 / 3.0
+                                   ps                  ps
+   setup TNS at SS                 0                   0
+   slew at SS, worst               273.0 ps, 0 over    282.5 ps, 0 over
+   clock slew at TT, worst         39.2 ps, 0 over     40.05 ps, 0 over
+   register skew at SS             55.2 ps             51.2 ps
+   latest register at SS           334.5 ps            331.3 ps
+   SRAMs off their target          -12.3 to +18.7 ps   -5.0 to +6.6 ps
+   static drop VDD / VSS           1.11% / 1.10%       1.11% / 1.10%
+   SLVT / RVT                      11.51% / 61.83%     11.55% / 61.82%
+   cell leakage at TT, after       325.5 uW            325.8 uW
+   power at TT, workload           106.8 mW            106.8 mW
+   ==============================  ==================  ==================
+
+What was not run: the same ``make signoff`` as one command from a clean
+checkout at 2c47b94 or later, which would include the ECO's rounds 4 and
+5; a trace of which of round 3's changes took ``net10914`` into the
+reroute; the cause of the placement's different mirroring.
