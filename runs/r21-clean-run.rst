@@ -50,7 +50,14 @@ r21's synthesis, floorplan, grid, scan and global placement are byte for
 byte r19's. Its placement stage is not: ``optimize_mirroring`` mirrored
 57,460 cells where r19's mirrored 57,459 (``5_place.log``, HPWL 805,381.1
 against 805,380.7 um), at the same thread count. r18 and r19 had given
-the same placement. The cause was not traced. From there the stages differ
+the same placement. Two more runs of the placement stage on the same
+global placement, one after the other at 8 threads beside r21's release
+run, mirrored 57,459 and 57,460 cells, and their logs are otherwise the
+same line for line. ``optimize_mirroring`` (``flow/place.tcl``) therefore
+does not repeat from identical inputs, and everything after it inherits
+the difference. Why it does not repeat was not traced. These two runs wrote
+their databases into r20's build folder (the stage takes no scratch
+folder), so that folder no longer holds r19's placement. From there the stages differ
 slightly, as the global route shows (``grt_summary.rpt``, worst setup
 before repair -46.39 ps against -56.31 ps, after repair -32.68 ps in both,
 hold 8.85 against 8.96 ps).
@@ -206,4 +213,4 @@ other non-leaf clock nets with up to 8.09 um below M6
 What was not run: the same ``make signoff`` as one command from a clean
 checkout at 2c47b94 or later, which would include the ECO's rounds 4 and
 5; a trace of which of round 3's changes took ``net10914`` into the
-reroute; the cause of the placement's different mirroring.
+reroute; the cause of ``optimize_mirroring``'s different results.

@@ -97,10 +97,11 @@ Still open:
   violations; its later parts ran by hand and as further make steps. No
   run has yet gone from a clean checkout to its verdict in one command
   without intervention.
-- **Repeatability:** r21's placement differs from r19's at the same inputs
-  and thread count (`optimize_mirroring` mirrored 57,460 cells against
-  57,459), so a rebuild does not reproduce a database exactly, and the
-  views' port reference register moves with it. The cause is not traced.
+- **Repeatability:** `optimize_mirroring` in the placement stage does not
+  repeat from identical inputs at the same thread count (57,459 or 57,460
+  cells mirrored in three runs of the same global placement), so a rebuild
+  does not reproduce a database exactly, and the views' port reference
+  register moves with it. The cause is not traced.
 - **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
   accumulators, rest on random cycles and are not proved.
 - **Mutants:** three survive (`g_lane[1].u_lane.command_antenna_q[2]`
