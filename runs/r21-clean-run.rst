@@ -210,6 +210,18 @@ other non-leaf clock nets with up to 8.09 um below M6
    power at TT, workload           106.8 mW            106.8 mW
    ==============================  ==================  ==================
 
+Release run
+-----------
+
+``signoff run signoff/mud.toml --release -j 14 --out build/signoff/release``
+on the same build at dd8cc04, from 03:12:40 UTC, passed every check in
+4,387 s, ``record`` among them (19 of 19 items, against
+``runs/signoff.csv``)::
+
+   SIGNOFF PASS mud: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Two runs of the placement stage ran beside it at the lowest priority.
+
 What was not run: the same ``make signoff`` as one command from a clean
 checkout at 2c47b94 or later, which would include the ECO's rounds 4 and
 5; a trace of which of round 3's changes took ``net10914`` into the

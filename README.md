@@ -23,7 +23,14 @@ in 4,572 s. It wrote `runs/signoff.csv`. All five own checks passed
 has no hardened sub-block, and the configuration freezes nothing and lists
 no fault runs. `signoff/pending` is empty.
 
-RELEASE_PARAGRAPH
+`signoff run signoff/mud.toml --release -j 14` on r21's build at dd8cc04,
+which holds the release bars and compares the recorded figures with
+`runs/signoff.csv`, ended with `SIGNOFF PASS mud: 30 passed; not
+applicable: frozen, antenna, levels, faults` in 4,387 s (`record` 19 of 19
+items). Release 1.1 is this state of the repository, tagged `v1.1`: the
+RTL, the flow that built r21, r21's committed views (`views/`) and the
+integration notes (`doc/integration.rst`). Release 1.0 (tag `v1.0`) was
+r20's.
 
 ![placed layout](runs/layout.png)
 
