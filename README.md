@@ -60,7 +60,7 @@ sign-off run and own checks at 9f9b5b5. Runs are listed in
 | clock slew | 60 ps at TT | 40.05 ps at worst (`u_ingress.chan_wr_data[45]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.3 ps of the mean arrival | 9f9b5b5, r21 sign-off run |
 | skew and insertion delay | 80 ps and 350 ps at SS | register skew 51.2 ps, latest register 331.3 ps (`make check-clock` on the extraction) | 9f9b5b5, r21 `make check-clock` |
 | SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 10 of 10 within, from 5.0 ps early to 6.6 ps late against 223.7 ps | 9f9b5b5, r21 `make check-clock` |
-| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5 | r21, probe of `final.odb` (`runs/r21-clean-run.rst`) |
+| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5 | 2c47b94, r21, probe of `final.odb` (`runs/r21-clean-run.rst`) |
 | cells | about 50,000 planned, sign-off setting 150,000 | 163,609 synthesized (17,975 flops), 175,804 in the final database (taps aside); size passes | a0b38ce, r21 (synthesis); 2c47b94, r21 (final database) |
 | outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 59% routed | a0b38ce, r21 (floorplan to global route) |
 | scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | 9f9b5b5, r21 `make check-floorplan`, `make scan-shift` |
@@ -124,6 +124,9 @@ Still open:
   not found.
 - **The packed-array rename** of the lanes' two-element registers stands in
   the final stage, not in synthesis.
+- **ECO reroute of large nets:** which of r21's third-round changes took
+  the 96-pin scan-enable net `net10914` into the reroute was not traced;
+  the extra rounds repair it after the fact.
 - **Not run or only partly run:** CI was last run at 894db47; the later
   changes to its steps are the new bench run, which sign-off's bench,
   coverage, mutant and gate simulation checks ran in r21. Sign-off's DRC
