@@ -61,10 +61,12 @@ $(BUILD)/5_gpl.sha256: $(BUILD)/4_scan.odb $(STAGE_TCL) flow/gpl.tcl constraints
 $(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.sha256
 	$(call run,openroad -no_init -exit flow/gpl.tcl,5_gpl)
 
-$(BUILD)/5_place.sha256: $(BUILD)/5_gpl.odb $(STAGE_TCL) flow/place.tcl constraints/func.sdc FORCE
+# repair and legal placement, then mirroring in a session of its own
+$(BUILD)/5_place.sha256: $(BUILD)/5_gpl.odb $(STAGE_TCL) flow/place.tcl flow/mirror.tcl constraints/func.sdc FORCE
 	$(stamp)
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha256
 	$(call run,openroad -no_init -exit flow/place.tcl,5_place)
+	$(call run,openroad -no_init -exit flow/mirror.tcl,5_mirror)
 
 # CI gives the global placement as FLOORPLAN_DB
 FLOORPLAN_DB ?= $(BUILD)/5_place.odb
