@@ -32,6 +32,7 @@ reached. Records of the runs that decided something are beside this file.
    r19  3b3d9d3  final and views  -4.5      \-        -5.1  0         0       \-          ``r19-clean-run``
    r20  392a93b  sign-off run     +2.35     0         +3.7  0         0       23,443      ``r20-closing-run``
    r21  9f9b5b5  sign-off run     +2.28     0         +3.0  0         0       23,441      ``r21-clean-run``
+   r22  44de380  detailed route   -32.68    -543      +9.0  0         0       29,141      ``r22-repeatability``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -108,6 +109,15 @@ sign-off run as make steps at 2c47b94 and 9f9b5b5. Its sign-off run gives
 ``SIGNOFF PASS`` with every own check passing, and its area is sign-off's
 standard cell area. The layout picture ``layout.png`` is r21's final
 database.
+
+Run r22 is ``make signoff`` from a fresh clone of 44de380, whose inputs
+are r21's. Its placement stage mirrored other cells than r21's, so it could
+not rebuild r21's views; it was stopped once its detailed route was
+written, and its placement, tree, global route and detailed route were
+compared byte for byte with r19's, which ran the same scripts on the same
+inputs. Its record gives the cause found for the placement's difference
+and the fix (d166458). Its row gives the global-route stage's figures
+(``grt_summary.rpt``, equal to r19's) and the router's count.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
