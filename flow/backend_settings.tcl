@@ -84,6 +84,11 @@ set eco_electrical_margin 15
 set eco_setup_margin 3
 set eco_hold_margin 3
 set eco_clock_slew 55
+# Input pins still over the slew limit after the ECO's repair_design get a
+# buffer for each cluster of them within this span (width plus height, um),
+# as the leaf stage clusters registers.
+set eco_split_span 40
+set eco_split_buffer BUFx6f_ASAP7_75t_R
 
 # fill, in every flavour, since the filler beside a cell takes its implant
 set fill_cells {}

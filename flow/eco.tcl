@@ -134,6 +134,91 @@ if {$round == 1} {
 # stage: r18's global route read 28 leaf gates' SE pins at up to 385 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+
+# repair_design judges a net on its own estimate of the wire, which can read
+# better than the extraction: in r23's rounds 4 and 5 it found the net of
+# nine leaf gates' SE pins at up to 357.5 ps extracted and changed nothing.
+# The input pins that still miss, on nets it left alone and so still on
+# their extracted values, get buffers of their own: one for each cluster of
+# them within $eco_split_span um on a net, at the cluster's centre.
+proc slew_violators {file} {
+    report_check_types -max_slew -violators -max_count 1000000 > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^\s*(\S+)\s+(?:\S+\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line - pin limit slew slack]} {
+            lappend pins $pin $slew
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: unparsed line of $file: $line"
+        }
+    }
+    if {[llength $pins] / 2 != [sta::max_slew_violation_count]} {
+        error "eco: $file lists [expr {[llength $pins] / 2}] slew violations, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+
+set split_nets [dict create]
+foreach {name slew} [slew_violators $reports_dir/eco_split_$round.rpt] {
+    # the report leaves out the escapes of the database's bus brackets
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\[ \\[ \] \\]} $name]]
+    }
+    if {$iterm eq "NULL"} {
+        puts "eco: $name at $slew ps is no cell pin, left to the repair"
+        continue
+    }
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        puts "eco: $name at $slew ps is no input pin on a net, left to the repair"
+        continue
+    }
+    dict lappend split_nets [[$iterm getNet] getName] [list $name $slew $iterm]
+}
+set split_buffers 0
+dict for {net members} $split_nets {
+    # pins in order of x, a cluster closed where the next pin would take its
+    # width plus height over the span
+    set placed {}
+    foreach member $members {
+        lassign $member name slew iterm
+        lassign [[$iterm getInst] getLocation] x y
+        lappend placed [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name $slew $iterm]
+    }
+    set clusters {}
+    set cluster {}
+    foreach item [lsort -real -index 0 $placed] {
+        set trial [concat $cluster [list $item]]
+        set xs [lmap entry $trial {lindex $entry 0}]
+        set ys [lmap entry $trial {lindex $entry 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $cluster] && $extent > $eco_split_span} {
+            lappend clusters $cluster
+            set trial [list $item]
+        }
+        set cluster $trial
+    }
+    lappend clusters $cluster
+    foreach cluster $clusters {
+        set x 0
+        set y 0
+        set pins {}
+        foreach item $cluster {
+            lassign $item ix iy name slew iterm
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            puts [format "eco: %s at %.1f ps on %s" $name $slew $net]
+        }
+        set location [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+        insert_buffer -buffer_cell $eco_split_buffer -load_pins $pins -location $location \
+            -buffer_name eco${round}_split_$split_buffers -net_name eco${round}_splitnet_$split_buffers
+        incr split_buffers
+    }
+}
+puts "eco: $split_buffers buffers for the pins of [dict size $split_nets] nets over the slew limit after repair_design"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 unset_dont_use $hold_cells
@@ -333,7 +418,7 @@ if {[dict size $changed]} {
     file copy -force $build_dir/8_route.spef $build_dir/9_eco.spef
 }
 set channel [open $summary a]
-puts $channel "round $round: $clock_buffers clock buffers; [dict size $changed] cells new, resized or moved; [dict size $rerouted] nets routed again; detailed routing left $markers violations"
+puts $channel "round $round: $clock_buffers clock buffers; $split_buffers buffers on nets over the slew limit after repair_design; [dict size $changed] cells new, resized or moved; [dict size $rerouted] nets routed again; detailed routing left $markers violations"
 puts $channel "after: [timing_summary]"
 close $channel
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout} > $reports_dir/eco_setup.rpt
