@@ -33,6 +33,8 @@ reached. Records of the runs that decided something are beside this file.
    r20  392a93b  sign-off run     +2.35     0         +3.7  0         0       23,443      ``r20-closing-run``
    r21  9f9b5b5  sign-off run     +2.28     0         +3.0  0         0       23,441      ``r21-clean-run``
    r22  44de380  detailed route   -32.68    -543      +9.0  0         0       29,141      ``r22-repeatability``
+   r23  d166458  views            +3.3      0         +3.3  0         0       29,141      ``r23-deterministic-run``
+   r24  24e5522  see record       \-        \-        \-    \-        \-      \-          ``r24-one-command``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -118,6 +120,13 @@ compared byte for byte with r19's, which ran the same scripts on the same
 inputs. Its record gives the cause found for the placement's difference
 and the fix (d166458). Its row gives the global-route stage's figures
 (``grt_summary.rpt``, equal to r19's) and the router's count.
+
+Run r23 is ``make views`` from a fresh clone of d166458, the first run with
+the mirroring in a session of its own. Its row gives the ECO's last round
+and the area at global route; its ECO left nine SE pins of leaf clock gates
+over the slew bar, which its ``repair_design`` found and did not change, and
+24e5522 adds the step that splits such nets. Run r24 is ``make signoff``
+from a fresh clone of 24e5522; its record says how far it got.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
