@@ -27,10 +27,16 @@ no fault runs. `signoff/pending` is empty.
 which holds the release bars and compares the recorded figures with
 `runs/signoff.csv`, ended with `SIGNOFF PASS mud: 30 passed; not
 applicable: frozen, antenna, levels, faults` in 4,387 s (`record` 19 of 19
-items). Release 1.1 is this state of the repository, tagged `v1.1`: the
-RTL, the flow that built r21, r21's committed views (`views/`) and the
-integration notes (`doc/integration.rst`). Release 1.0 (tag `v1.0`) was
-r20's.
+items). Release 1.1 is the repository at tag `v1.1` (44de380): the RTL, the flow
+that built r21, r21's committed views (`views/`) and the integration notes
+(`doc/integration.rst`). Release 1.0 (tag `v1.0`) was r20's.
+
+The flow has changed since then (d166458: mirroring in a session of its
+own; 24e5522: a slew step in the routed ECO). Its placement differs from
+r21's in three flops' orientations, so at the present commit `make views`
+does not rebuild the committed views, and sign-off's `rebuilt` check would
+fail on them until a run of the present flow signs off and its views are
+committed. No run of the present flow has signed off yet (r23, r24 below).
 
 ![placed layout](runs/layout.png)
 
@@ -73,7 +79,7 @@ sign-off run and own checks at 9f9b5b5. Runs are listed in
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | 9f9b5b5, r21 sign-off run |
 | four-state check | no control output unknown after reset | all four cases pass: `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808 (`make xcheck` on the synthesized netlist) | 9f9b5b5, r21 `make xcheck` |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 9f9b5b5, r21 sign-off run |
-| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 727 s with 8 threads; not run again since | 894db47, `.ci/run` |
+| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 664 s with 4 threads and an empty HOME | 24e5522, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | r21 ran as one command to the ECO's third round, and by hand and in later make steps from there (below); 3 h 58 min of run time, 4 h 13 min from its start to its verdict | a0b38ce to 9f9b5b5, r21 |
 
 ## Closed and open
@@ -104,11 +110,25 @@ Still open:
   violations; its later parts ran by hand and as further make steps. No
   run has yet gone from a clean checkout to its verdict in one command
   without intervention.
-- **Repeatability:** `optimize_mirroring` in the placement stage does not
-  repeat from identical inputs at the same thread count (57,459 or 57,460
-  cells mirrored in three runs of the same global placement), so a rebuild
-  does not reproduce a database exactly, and the views' port reference
-  register moves with it. The cause is not traced.
+- **Repeatability:** `optimize_mirroring` run in the same session as
+  placement repair and legalization did not repeat (57,459 or 57,460 cells
+  mirrored, three sets of orientations from byte-identical legal
+  placements). Since d166458 it runs in a session of its own on the written
+  database, and gave the same orientations in nine runs; two runs of the
+  stage and r23's wrote byte-identical databases. The tree, global route
+  and detailed route of r22 were byte for byte r19's
+  (`runs/r22-repeatability.rst`). The ECO, leakage recovery, final stage
+  and views have been run once each at the present flow (r23), so their
+  repeatability is not shown. Which state of the session the mirroring
+  depended on is not traced.
+- **ECO slew on long SE nets:** r23's ECO left nine SE pins of leaf clock
+  gates on one net at up to 357.5 ps (bar 320 ps) after five rounds, since
+  `repair_design` judged the net on its own wire estimate and changed
+  nothing (`runs/r23-deterministic-run.rst`). 24e5522 buffers such pins in
+  clusters after the repair; it was tried on a placement database only,
+  and r24 is its first run on a routed one.
+- **Views:** the committed views are r21's and the present flow does not
+  rebuild them (above).
 - **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
   accumulators, rest on random cycles and are not proved.
 - **Mutants:** three survive (`g_lane[1].u_lane.command_antenna_q[2]`
@@ -127,9 +147,7 @@ Still open:
 - **ECO reroute of large nets:** which of r21's third-round changes took
   the 96-pin scan-enable net `net10914` into the reroute was not traced;
   the extra rounds repair it after the fact.
-- **Not run or only partly run:** CI was last run at 894db47; the later
-  changes to its steps are the new bench run, which sign-off's bench,
-  coverage, mutant and gate simulation checks ran in r21. Sign-off's DRC
+- **Not run or only partly run:** Sign-off's DRC
   judges 107 of the die's 532 windows, as configured. The four-state check
   runs on the synthesized netlist, not the final one. The port timing of
   the models and of sign-off were compared by port group, not path by
@@ -166,11 +184,12 @@ would run them in order, but that has not been run.
 CI (`.ci/run`) installs what it uses, runs the sources' sign-off (lock,
 design, bench, coverage, mutants) beside the flow through global
 placement, then the early sign-off on a legalized copy of that database and
-the floorplan and scan check side by side. From a fresh clone of 894db47
-with an empty HOME and 8 threads it passed all six steps in 727 s (12.1
-minutes; the flow through global placement 581 s, the sources' sign-off
-254 s beside it, the early sign-off 142 s), within the requirements' 20
-minutes. The machine ran r19's flow beside it. The 1,436 s measured at
+the floorplan and scan check side by side. From a fresh clone of 24e5522,
+with an empty HOME, a bare environment and 4 threads, it passed all six
+steps in 664 s (11.1 minutes; the flow through global placement 529 s, the
+sources' sign-off 366 s beside it, the early sign-off 131 s), within the
+requirements' 20 minutes. The machine ran r24's flow beside it. Earlier,
+894db47 passed in 727 s with 8 threads. The 1,436 s measured at
 01715ff ran the same steps on an earlier session's machine, on which r18's
 synthesis of the same netlist took 9.6 minutes against 4.8 here.
 
