@@ -107,9 +107,15 @@ Still open:
 
 - **`make signoff` as one command:** r21 was started as one command from a
   fresh clone and stopped after the ECO's third round left slew
-  violations; its later parts ran by hand and as further make steps. No
-  run has yet gone from a clean checkout to its verdict in one command
-  without intervention.
+  violations; its later parts ran by hand and as further make steps. r24
+  (`make signoff` from a fresh clone of 24e5522, `runs/r24-one-command.rst`)
+  ran without intervention through the ECO (setup +0.3 ps, hold +3.3 ps,
+  no slew violation after round 3), leakage recovery (SLVT 11.43%, RVT
+  61.83%), the final stage and the views in 2 hours 44 minutes. Its
+  sign-off's `rebuilt` check fails, since the committed views are r21's
+  and differ from r24's; the views of the present flow have to be
+  committed, and then one clean run started, before the command can end
+  in `SIGNOFF PASS`.
 - **Repeatability:** `optimize_mirroring` run in the same session as
   placement repair and legalization did not repeat (57,459 or 57,460 cells
   mirrored, three sets of orientations from byte-identical legal
@@ -125,8 +131,9 @@ Still open:
   gates on one net at up to 357.5 ps (bar 320 ps) after five rounds, since
   `repair_design` judged the net on its own wire estimate and changed
   nothing (`runs/r23-deterministic-run.rst`). 24e5522 buffers such pins in
-  clusters after the repair; it was tried on a placement database only,
-  and r24 is its first run on a routed one.
+  clusters after the repair. In r24 it put two buffers on that net in the
+  ECO's second round, and no slew violation was left; it has run on one
+  routed database only.
 - **Views:** the committed views are r21's and the present flow does not
   rebuild them (above).
 - **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
