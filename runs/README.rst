@@ -34,7 +34,7 @@ reached. Records of the runs that decided something are beside this file.
    r21  9f9b5b5  sign-off run     +2.28     0         +3.0  0         0       23,441      ``r21-clean-run``
    r22  44de380  detailed route   -32.68    -543      +9.0  0         0       29,141      ``r22-repeatability``
    r23  d166458  views            +3.3      0         +3.3  0         0       29,141      ``r23-deterministic-run``
-   r24  24e5522  views            +0.3      0         +3.3  0         0       29,141      ``r24-one-command``
+   r24  24e5522  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r24-one-command``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -126,9 +126,9 @@ the mirroring in a session of its own. Its row gives the ECO's last round
 and the area at global route; its ECO left nine SE pins of leaf clock gates
 over the slew bar, which its ``repair_design`` found and did not change, and
 24e5522 adds the step that splits such nets. Run r24 is ``make signoff``
-from a fresh clone of 24e5522, which ran without intervention to the views;
-its row gives the ECO's last round and the area at global route, and its
-record the sign-off run.
+from a fresh clone of 24e5522, which ran without intervention to its
+verdict in 4 h 3 min: every check passed but ``rebuilt``, since the
+committed views are r21's. Its row gives sign-off's figures.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

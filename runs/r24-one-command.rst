@@ -114,5 +114,44 @@ Sign-off run
 
 The sign-off run (``signoff run signoff/mud.toml -j 14 --record``) and the
 own checks started beside each other at about 17:01, 2 hours 44 minutes
-after the run's start. Its result is given below if it was read before the
-end of the session.
+after the run's start. ``make signoff`` ended with status 2 at 18:20:00,
+4 hours 2 minutes 33 seconds after its start, with (``signoff.log``)::
+
+   FAIL  rebuilt      1 of 5 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 3305 s
+   PASS  slack        36 of 36 items passed, 3313 s
+   PASS  clocks       10 of 10 items passed, 4106 s
+   SIGNOFF FAIL mud (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+   figures: ... cell_area_um2=23442 wire_length_um=9.7718e+05 power_mw=106.81 period_ns=1 setup_slack_ns=0.000438 hold_slack_ns=0.003282 ...
+
+Every check but ``rebuilt`` passed: the lock, design, bench, coverage,
+mutants, size, structure, crossings, equiv, gatesim, rtl, grid, lvs, drc,
+power, ir, placement, macros, electrical, parasitics, slack, corners,
+constrained, exceptions, clocks, sdc and goals. ``rebuilt`` failed on the
+four views that differ from r21's committed copies (above); the abstract
+passed. Setup slack was +0.44 ps and hold slack +3.28 ps at sign-off.
+
+The own checks all passed (``make -k own-checks``):
+
+- ``check-floorplan``: all floorplan and scan checks;
+- ``check-clock`` on the final database and extraction at SS: insertion
+  delay 346.8 ps (at most 350; ``u_solver.estimate_q[3][18]``), register
+  skew 66.6 ps (at most 80), SRAMs within 10 ps of 223.3 ps; r21 read
+  331.3 ps and 51.2 ps, and why the latest registers came 15.5 ps later in
+  r24 was not traced;
+- ``check-vt``: SLVT 11.43%, RVT 61.83%;
+- ``scan-shift``: all 20 chains shift, 963 cycles;
+- ``xcheck``: all four cases pass.
+
+The run wrote ``runs/signoff.csv`` in its own clone; that file was not
+committed, since r24 did not sign off, and the committed one stays r21's.
+
+What follows
+------------
+
+r24's views, written by the present flow, have to replace the committed
+ones, with ``doc/integration.rst`` redone from them (its figures are all
+r21's), and then ``make signoff`` has to run once more from a clean
+checkout of that commit. If the ECO, leakage recovery, final stage and
+views repeat as the stages before them did, that run gives r24's database
+again and passes ``rebuilt``. Neither step was done in this session.

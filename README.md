@@ -36,7 +36,8 @@ own; 24e5522: a slew step in the routed ECO). Its placement differs from
 r21's in three flops' orientations, so at the present commit `make views`
 does not rebuild the committed views, and sign-off's `rebuilt` check would
 fail on them until a run of the present flow signs off and its views are
-committed. No run of the present flow has signed off yet (r23, r24 below).
+committed. No run of the present flow has signed off yet: r24 failed only
+`rebuilt` (below).
 
 ![placed layout](runs/layout.png)
 
@@ -109,13 +110,14 @@ Still open:
   fresh clone and stopped after the ECO's third round left slew
   violations; its later parts ran by hand and as further make steps. r24
   (`make signoff` from a fresh clone of 24e5522, `runs/r24-one-command.rst`)
-  ran without intervention through the ECO (setup +0.3 ps, hold +3.3 ps,
-  no slew violation after round 3), leakage recovery (SLVT 11.43%, RVT
-  61.83%), the final stage and the views in 2 hours 44 minutes. Its
-  sign-off's `rebuilt` check fails, since the committed views are r21's
-  and differ from r24's; the views of the present flow have to be
-  committed, and then one clean run started, before the command can end
-  in `SIGNOFF PASS`.
+  ran without intervention to its verdict in 4 hours 3 minutes: `SIGNOFF
+  FAIL mud: 28 passed; failed: rebuilt`, with setup +0.44 ps and hold
+  +3.28 ps at sign-off, SLVT 11.43% and RVT 61.83%, and all five own
+  checks passing (insertion delay 346.8 ps, register skew 66.6 ps).
+  `rebuilt` fails because the committed views are r21's and differ from
+  r24's. The views of the present flow have to be committed, with
+  `doc/integration.rst` redone from them, and one clean run started at
+  that commit, before the command can end in `SIGNOFF PASS`.
 - **Repeatability:** `optimize_mirroring` run in the same session as
   placement repair and legalization did not repeat (57,459 or 57,460 cells
   mirrored, three sets of orientations from byte-identical legal
