@@ -184,9 +184,14 @@ On this machine (15 cores, 47 GB):
 
 The sum, 3 hours 58 minutes, is within the 6-hour target; with the 8
 minutes of the stopped leakage stage and the gaps between the parts, r21
-took 4 hours 13 minutes from its start to its verdict. The make chain now
-holds every step that r21 ran, so the same command at the current commit
-would run them in order, but that has not been run.
+took 4 hours 13 minutes from its start to its verdict.
+
+r24, `make signoff NUM_THREADS=8 ROUTE_THREADS=14` from a fresh clone of
+24e5522, ran as one command without intervention from 14:17:25 to
+18:20:00 UTC: 4 hours 3 minutes, within the 6-hour target (2 hours 44
+minutes to the views, 79 minutes of sign-off run with the own checks
+beside it; stage times in `runs/r24-one-command.rst`). Its verdict failed
+only `rebuilt` (above).
 
 ## CI
 
