@@ -104,6 +104,21 @@ Closed by r21, each with its figure above:
   insertion delay and clock slew, the M8 and M9 power grid, the Vt mix, the
   four-state check and the views.
 
+Closed since r21, by runs of the present flow:
+
+- **Placement repeatability** (d166458, r22 to r24): `optimize_mirroring`
+  in the session of placement repair gave three sets of orientations from
+  byte-identical legal placements; in a session of its own it gave the same
+  placement in nine scratch runs, r23 and r24 (`runs/r22-repeatability.rst`,
+  `runs/r24-one-command.rst`). r22's tree, global route and detailed route
+  were byte for byte r19's.
+- **ECO slew on long SE nets** (24e5522, r24): r23's ECO left nine SE pins
+  of leaf clock gates at up to 357.5 ps after five rounds; in r24 the new
+  step buffered them in round 2 and sign-off's electrical check passed,
+  13 of 13 (`runs/r23-deterministic-run.rst`, `runs/r24-one-command.rst`).
+- **Run time:** r24 ran `make signoff` from a clean checkout as one
+  command in 4 hours 3 minutes, within the 6-hour target.
+
 Still open:
 
 - **`make signoff` as one command:** r21 was started as one command from a
@@ -118,24 +133,21 @@ Still open:
   r24's. The views of the present flow have to be committed, with
   `doc/integration.rst` redone from them, and one clean run started at
   that commit, before the command can end in `SIGNOFF PASS`.
-- **Repeatability:** `optimize_mirroring` run in the same session as
-  placement repair and legalization did not repeat (57,459 or 57,460 cells
-  mirrored, three sets of orientations from byte-identical legal
-  placements). Since d166458 it runs in a session of its own on the written
-  database, and gave the same orientations in nine runs; two runs of the
-  stage and r23's wrote byte-identical databases. The tree, global route
-  and detailed route of r22 were byte for byte r19's
-  (`runs/r22-repeatability.rst`). The ECO, leakage recovery, final stage
-  and views have been run once each at the present flow (r23), so their
-  repeatability is not shown. Which state of the session the mirroring
-  depended on is not traced.
-- **ECO slew on long SE nets:** r23's ECO left nine SE pins of leaf clock
-  gates on one net at up to 357.5 ps (bar 320 ps) after five rounds, since
-  `repair_design` judged the net on its own wire estimate and changed
-  nothing (`runs/r23-deterministic-run.rst`). 24e5522 buffers such pins in
-  clusters after the repair. In r24 it put two buffers on that net in the
-  ECO's second round, and no slew violation was left; it has run on one
-  routed database only.
+- **Repeatability after detailed routing:** the ECO, leakage recovery,
+  final stage and views of the present flow have run to the end once (r24;
+  r23 ran an earlier ECO), and no two of their databases were compared, so
+  their repeatability is not shown. r24's ECO's first round and global
+  route gave r23's figures exactly. Which state of the session the old
+  in-session mirroring depended on is not traced.
+- **ECO slew step:** it has run on one routed database (r24), where it
+  fixed one net; a net whose split pins stay over the bar would be left to
+  the ECO's last round.
+- **Clock insertion:** r24's latest register is 346.8 ps from the pin
+  (bar 350 ps) and register skew 66.6 ps, against r21's 331.3 ps and
+  51.2 ps; why the `u_solver.estimate_q[3]` registers came later was not
+  traced.
+- **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23 and
+  r24, within `check-clock`'s 10 ps but outside the ECO's aim of 5 ps.
 - **Views:** the committed views are r21's and the present flow does not
   rebuild them (above).
 - **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
