@@ -81,7 +81,7 @@ sign-off run and own checks at 9f9b5b5. Runs are listed in
 | four-state check | no control output unknown after reset | all four cases pass: `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808 (`make xcheck` on the synthesized netlist) | 9f9b5b5, r21 `make xcheck` |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 9f9b5b5, r21 sign-off run |
 | CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 664 s with 4 threads and an empty HOME | 24e5522, `.ci/run` |
-| `make signoff` | one command from a clean checkout, at most 6 hours | r21 ran as one command to the ECO's third round, and by hand and in later make steps from there (below); 3 h 58 min of run time, 4 h 13 min from its start to its verdict | a0b38ce to 9f9b5b5, r21 |
+| `make signoff` | one command from a clean checkout, at most 6 hours | r24: one command, no intervention, 4 h 3 min; verdict SIGNOFF FAIL on `rebuilt` alone (committed views are r21's), 28 passed. r21, the signed-off run, ran partly by hand: 3 h 58 min of run time | 24e5522, r24; a0b38ce to 9f9b5b5, r21 |
 
 ## Closed and open
 
