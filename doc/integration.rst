@@ -20,7 +20,8 @@ takes the slow clock-to-output. They are written from the functional
 constraints without ``set_driving_cell``, since a driver on ``clk`` would be
 counted into every arc. The generated files name their generator but no
 run, so that a rebuild from the same sources gives the same files; the
-committed copies in ``views/`` were written from run r21's final database.
+committed copies in ``views/`` were written from run r25's final database
+(``runs/r25-signoff-run.rst``), which ran the flow of 24e5522 unchanged.
 
 .. table:: Views
 
@@ -50,8 +51,8 @@ netlist with its SPEF. They read no other file. The block's constraints
 count the port budgets from the register nearest the mean clock arrival,
 which they look up when they are read, and the hand-off files name a
 register in its place. In ``func`` it is the one that sign-off uses at SS,
-``u_demap.u_weight.item_q[474]$_DFF_P_``. In ``shift`` it is
-``u_egress.modulation_q[3][1]$_DFFE_PP_``, the register nearest the mean
+``u_solver.estimate_q[0][12]$_DFF_P_``. In ``shift`` it is
+``g_lane[3].u_lane.partial_valid_q$_SDFF_PP0_``, the register nearest the mean
 among those that no clock gate drives, because OpenSTA with the kit's clock
 gate passes no edge through a gate that ``scan_en`` holds open. Registers
 behind a gate are therefore untimed in ``shift`` in OpenSTA, and the
