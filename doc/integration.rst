@@ -4,10 +4,10 @@ Linlithgow-MUD integration
 The detector is one flat ASAP7 hard macro, ``mud_top``, with ten SRAM
 macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
 185.76 um, the long side horizontal, so that the chip's 24 copies stand in a
-row. Every figure below comes from run r21 (``runs/r21-clean-run.rst``;
-the views at 2c47b94, the sign-off run at 9f9b5b5, sign-off figures
-recorded in ``runs/signoff.csv``) unless another run is named. r21 is
-signed off (``SIGNOFF PASS``).
+row. Every figure below comes from run r25 (``runs/r25-signoff-run.rst``;
+the flow from a clean clone of 6d80673, the sign-off run at bfc05c0,
+sign-off figures recorded in ``runs/signoff.csv``) unless another run is
+named. r25 is signed off (``SIGNOFF PASS``).
 
 Views
 -----
@@ -106,14 +106,14 @@ block's clock pin as a sink with the insertion delay of the block's
 registers, so that its own registers at the block's ports are clocked with
 the block's.
 
-.. table:: Clock insertion delay of r21
+.. table:: Clock insertion delay of r25
 
    ======  =================  ==================================
    corner  mean at registers  earliest and latest sink, model
    ======  =================  ==================================
-   SS      303.2 ps           207.4 ps, 330.5 ps
-   TT      246.0 ps           (no TT model)
-   FF      217.5 ps           143.5 ps, 240.4 ps
+   SS      303.0 ps           207.2 ps, 346.5 ps
+   TT      245.9 ps           (no TT model)
+   FF      217.3 ps           145.7 ps, 250.1 ps
    ======  =================  ==================================
 
 The means are sign-off's, with a ``BUFx4`` driving ``clk``. The earliest and
@@ -124,12 +124,14 @@ section and of the port timing tables are printed by ``scripts/port_timing.py``
 from the committed models, with the means as arguments.
 
 The ten SRAMs are clocked about 80 ps ahead of the flops' median arrival,
-because their inputs need 50 ps of hold. ``make check-clock`` on r21's final
-database and SPEF at SS reads a register skew of 51.2 ps and a latest
-arrival of 331.3 ps, within the specification's 80 ps and 350 ps, with the
-flops' median at 303.7 ps. All ten SRAMs are within 10 ps of their target
-of 223.7 ps, from 218.7 ps (lane 2's residual SRAM) to 230.3 ps (lane 1's
-residual SRAM).
+because their inputs need 50 ps of hold. ``make check-clock`` on r25's final
+database and SPEF at SS reads a register skew of 66.6 ps and a latest
+arrival of 346.8 ps (``u_solver.estimate_q[3][18]``), within the
+specification's 80 ps and 350 ps, with a mean of 303.0 ps. All ten SRAMs
+are within 10 ps of their target of 223.3 ps; the earliest is lane 1's
+channel SRAM at 219.9 ps. The check prints no per-SRAM figure when it
+passes; the ECO's first round left lane 2's residual SRAM at 232.7 ps
+against its own target of 222.9 ps (``eco_summary.rpt``).
 
 Reset
 -----
@@ -187,7 +189,7 @@ number of flops gives out the complement of what it was given.
    ==========  =====  =========
 
 The chain lengths are those of ``make check-floorplan`` and ``make
-scan-shift`` on r21's final netlist, which shifted every chain in 963
+scan-shift`` on r25's final netlist, which shifted every chain in 963
 cycles. Chain ``i`` takes the ``i``-th of 20 vertical strips of flops from
 the west (Linlithgow-MUD detector specification, section Floorplan).
 
@@ -205,16 +207,16 @@ wide, 2.7 um pitch for each net) cross the whole core under M9 and join it
 at every crossing, so that M8 and M9 form one mesh; over each SRAM, M5
 straps join its supply stripes to that mesh (Linlithgow-MUD detector
 specification, section Floorplan). Signals use M2 to M7, and M8 and M9 over
-the block carry only the supplies. The figures are those of r21's abstract
+the block carry only the supplies. The figures are those of r25's abstract, which equals r21's
 (``views/mud_top.lef``).
 
-Sign-off's static drop on r21, on the workload's power at TT with ideal
+Sign-off's static drop on r25, on the workload's power at TT with ideal
 supplies at the M9 straps, is 1.11% (7.74 mV) on VDD and 1.10% (7.67 mV) on
 VSS, against 3% per rail, both at the lanes' residual SRAMs. These are
 estimates, because the SRAM views are typical only. In the chip the drop of
 the top from its bumps to these straps adds to the block's, so the top must
 keep its own drop within the same 3% less the block's, which is 1.89% on
-VDD and 1.90% on VSS with r21's figures.
+VDD and 1.90% on VSS with r25's figures, which equal r21's.
 
 Port timing
 -----------
@@ -223,7 +225,7 @@ The requirements give the ingress 400 ps of input delay and the LLR
 output 500 ps of output delay, counted from the mean clock arrival at the
 registers. ``s_axis_tready`` has 400 ps and ``m_axis_tready`` 500 ps. The
 margins in the table assume that the top's registers at these ports are
-clocked at the block's mean arrival (303.2 ps at SS, 217.5 ps at FF after
+clocked at the block's mean arrival (303.0 ps at SS, 217.3 ps at FF after
 the edge at ``clk``). Setup margin is 1,000 ps less the model's setup, the
 mean arrival, the budget and 30 ps of uncertainty. Output setup margin is
 1,000 ps plus the mean arrival, less the budget, 30 ps and the model's
@@ -233,31 +235,36 @@ and 10 ps for outputs. Model figures are the worst bit and edge, and
 clock-to-output is taken at the constraints' loads (10 fF on
 ``m_axis_tdata``, ``tvalid`` and ``tlast``, 4 fF elsewhere).
 
-.. table:: Port timing of r21 at the models' pins (ps)
+.. table:: Port timing of r25's models and r21's sign-off at the pins (ps)
 
    =================  ======  =========  =======  ==============  =======  ===============
    ports              budget  SS setup   margin   FF hold         margin   sign-off slack,
                                                                            setup / hold
    =================  ======  =========  =======  ==============  =======  ===============
-   ``s_axis_tdata``   400     145.5      121.3    145.5           62.0     64.4 / 26.9
-   ``s_axis_tvalid``  400     128.1      138.7    134.1           73.4     85.6 / 38.4
-   ``s_axis_tlast``   400     43.8       223.0    146.1           61.4     273.9 / 26.9
-   ``m_axis_tready``  500     86.7       80.1     141.2           66.3     27.1 / 31.3
+   ``s_axis_tdata``   400     146.4      120.6    145.3           62.0     64.4 / 26.9
+   ``s_axis_tvalid``  400     130.1      136.9    132.9           74.4     85.6 / 38.4
+   ``s_axis_tlast``   400     43.2       223.8    146.4           60.9     273.9 / 26.9
+   ``m_axis_tready``  500     88.5       78.5     139.2           68.1     27.1 / 31.3
    =================  ======  =========  =======  ==============  =======  ===============
 
-.. table:: Clock-to-output of r21 at the models' pins (ps)
+.. table:: Clock-to-output of r25's models and r21's sign-off at the pins (ps)
 
    =================  ======  ==========  =======  ==========  =======  ===============
    ports              budget  SS, worst   margin   FF, least   margin   sign-off slack,
                                                                         setup / hold
    =================  ======  ==========  =======  ==========  =======  ===============
-   ``m_axis_tdata``   500     481.2       292.0    297.1       69.6     309.6 / 49.4
-   ``m_axis_tvalid``  500     491.6       281.6    315.2       87.7     298.6 / 65.3
-   ``m_axis_tlast``   500     489.7       283.5    313.9       86.4     300.6 / 63.4
-   ``s_axis_tready``  400     428.7       444.5    283.2       55.7     448.0 / 43.8
+   ``m_axis_tdata``   500     479.8       293.2    295.7       68.4     309.6 / 49.4
+   ``m_axis_tvalid``  500     489.8       283.2    313.5       86.2     298.6 / 65.3
+   ``m_axis_tlast``   500     488.1       284.9    312.3       85.0     300.6 / 63.4
+   ``s_axis_tready``  400     428.5       444.5    283.0       55.7     448.0 / 43.8
    =================  ======  ==========  =======  ==========  =======  ===============
 
-Every port meets its budget in the models and in sign-off. The sign-off
+The model columns are r25's. The sign-off slack column is still r21's
+(``build/signoff/mud/timing/func`` of r21's run): r25's sign-off timing
+tables were not read port group by port group. r25's sign-off passed every
+setup and hold item at every corner, with output hold at least 43.5 ps
+(``s_axis_tready`` at FF). Every port meets its budget in the models and
+in r21's sign-off. The sign-off
 slacks come from flat timing of the netlist with its SPEF (setup at SS, hold
 at FF, ``func``), with a ``BUFx4`` driving every input and ``clk`` and with
 5% derates on cells and wires. The models carry neither, so their input
@@ -268,20 +275,20 @@ SPEF and not with the models alone. At ``s_axis_tlast`` the sign-off slack
 is 50.9 ps above the model's margin; the two were not compared path by
 path. The sign-off slacks are the least of each port group in sign-off's
 timing tables (``build/signoff/mud/timing/func``), and the model figures
-come from ``python3 scripts/port_timing.py --mean-ss 303.2 --mean-ff 217.5``.
+come from ``python3 scripts/port_timing.py --mean-ss 303.0 --mean-ff 217.3``.
 
 Area, power and leakage
 -----------------------
 
-.. table:: Area and power of r21
+.. table:: Area and power of r25
 
    ==================================  ============  ================
    figure                              one copy      24 copies
    ==================================  ============  ================
    outline                             51,760 um2    1.242 mm2
-   standard cell area                  23,441 um2    0.563 mm2
+   standard cell area                  23,442 um2    0.563 mm2
    SRAM area                           5,511 um2     0.132 mm2
-   placed cells, taps and fill aside   175,804       4,219,296
+   placed cells, taps and fill aside   175,814       4,219,536
    power at TT on the workload         106.8 mW      2.56 W
    of which SRAMs                      63.7 mW       1.53 W
    leakage at TT                       1.61 mW       38.7 mW
@@ -292,21 +299,22 @@ workload. Leakage is the leakage stage's, with SRAMs and taps included
 (``build/mud/final_vt.rpt``). Both are estimates, because the SRAM views are
 typical only.
 
-Leakage recovery follows the ECO in the same database and moved 23,628
+Leakage recovery follows the ECO in the same database and moved 23,827
 cells from SLVT to LVT. The specification's limits are at most 28% SLVT and
 at least 30% RVT by cell count.
 
-.. table:: Vt mix and leakage at TT of r21
+.. table:: Vt mix and leakage at TT of r25
 
    ========  ===============  ===============  =============
    flavour   before           after            leakage after
    ========  ===============  ===============  =============
-   LVT       23,182 (13.2%)   46,810 (26.6%)   76.6 uW
-   RVT       108,688 (61.8%)  108,688 (61.8%)  8.3 uW
-   SLVT      43,934 (25.0%)   20,306 (11.6%)   240.9 uW
-   cells     175,804          175,804          325.8 uW
+   LVT       23,183 (13.2%)   47,010 (26.7%)   76.8 uW
+   RVT       108,709 (61.8%)  108,709 (61.8%)  8.3 uW
+   SLVT      43,922 (25.0%)   20,095 (11.4%)   239.3 uW
+   cells     175,814          175,814          324.3 uW
    ========  ===============  ===============  =============
 
-Leakage of the standard cells fell from 518.2 to 325.8 uW, and with SRAMs
-and taps from 1,806.9 to 1,614.5 uW. The 24 copies leak 7.8 mW in their
+Leakage of the standard cells fell from 518.2 to 324.3 uW, and with SRAMs
+and taps from 1,806.9 to 1,613.0 uW (``leakage_before.rpt`` and
+``leakage_after.rpt`` of r25). The 24 copies leak 7.8 mW in their
 standard cells and 38.7 mW in all.

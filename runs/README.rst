@@ -35,6 +35,7 @@ reached. Records of the runs that decided something are beside this file.
    r22  44de380  detailed route   -32.68    -543      +9.0  0         0       29,141      ``r22-repeatability``
    r23  d166458  views            +3.3      0         +3.3  0         0       29,141      ``r23-deterministic-run``
    r24  24e5522  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r24-one-command``
+   r25  bfc05c0  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r25-signoff-run``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -109,8 +110,7 @@ the ECO's third round left 48 scan-enable pins over the slew bar; the
 fourth and fifth rounds ran by hand, and the stages after them and the
 sign-off run as make steps at 2c47b94 and 9f9b5b5. Its sign-off run gives
 ``SIGNOFF PASS`` with every own check passing, and its area is sign-off's
-standard cell area. The layout picture ``layout.png`` is r21's final
-database.
+standard cell area.
 
 Run r22 is ``make signoff`` from a fresh clone of 44de380, whose inputs
 are r21's. Its placement stage mirrored other cells than r21's, so it could
@@ -129,6 +129,13 @@ over the slew bar, which its ``repair_design`` found and did not change, and
 from a fresh clone of 24e5522, which ran without intervention to its
 verdict in 4 h 3 min: every check passed but ``rebuilt``, since the
 committed views are r21's. Its row gives sign-off's figures.
+
+Run r25 is ``make signoff`` from a fresh clone of 6d80673 (r24's flow),
+stopped when its sign-off step began; its views were committed in bfc05c0
+and ``make signoff`` at bfc05c0 ran the sign-off step on the same build and
+ended in ``SIGNOFF PASS``. Every figure it shares with r24's record is
+equal. Its row gives sign-off's figures, and ``layout.png`` is its final
+database.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

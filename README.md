@@ -10,78 +10,71 @@ channel estimates, samples and configuration in, and LLRs out.
 
 ## Verdict
 
-The closing run r21 signs off. After the flow described under Run time
-below, `make signoff` at 9f9b5b5 ran `signoff run signoff/mud.toml -j 14
---record` on r21's database, with the project's own checks beside it, and
-ended with
+Run r25 signs off. Its stages ran as `make signoff NUM_THREADS=8
+ROUTE_THREADS=14` from a fresh clone of 6d80673 (the flow of 24e5522),
+which was stopped when its sign-off step began; its views were committed
+in bfc05c0, which changes no input of any stage, and `make signoff` at
+bfc05c0 in the same checkout then ran `signoff run signoff/mud.toml -j 14
+--record` with the project's own checks beside it, and ended at 23:56:09
+UTC on 2026-12-22 with
 
     SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-in 4,572 s. It wrote `runs/signoff.csv`. All five own checks passed
+in 5,674 s. It wrote `runs/signoff.csv`. All five own checks passed
 (`check-floorplan`, `check-clock`, `check-vt`, `scan-shift`, `xcheck`), so
 `make signoff` exited with status 0. The kit has no antenna rules, the block
 has no hardened sub-block, and the configuration freezes nothing and lists
-no fault runs. `signoff/pending` is empty.
+no fault runs. `signoff/pending` is empty. The record is
+`runs/r25-signoff-run.rst`.
 
-`signoff run signoff/mud.toml --release -j 14` on r21's build at dd8cc04,
-which holds the release bars and compares the recorded figures with
-`runs/signoff.csv`, ended with `SIGNOFF PASS mud: 30 passed; not
-applicable: frozen, antenna, levels, faults` in 4,387 s (`record` 19 of 19
-items). Release 1.1 is the repository at tag `v1.1` (44de380): the RTL, the flow
-that built r21, r21's committed views (`views/`) and the integration notes
-(`doc/integration.rst`). Release 1.0 (tag `v1.0`) was r20's.
+No single `make signoff` from a clean checkout of bfc05c0 has run (about
+4 hours); the stages above came from the clean run at 6d80673, whose stage
+inputs are bfc05c0's. `signoff run --release` has not run on r25.
 
-The flow has changed since then (d166458: mirroring in a session of its
-own; 24e5522: a slew step in the routed ECO). Its placement differs from
-r21's in three flops' orientations, so at the present commit `make views`
-does not rebuild the committed views, and sign-off's `rebuilt` check would
-fail on them until a run of the present flow signs off and its views are
-committed. No run of the present flow has signed off yet: r24 failed only
-`rebuilt` (below).
+Release 1.1 (tag `v1.1`, 44de380) is r21's state, the last that passed
+`signoff run --release` (30 passed); release 1.0 (tag `v1.0`) was r20's.
 
 ![placed layout](runs/layout.png)
 
-The picture is r21's final database, drawn by `scripts/layout_png.py` from `build/mud/final.def` (`make picture`): the ten SRAMs, the standard cells coloured by unit and the clock trunk. Registers carry their unit in their names; the cells that synthesis flattened take the unit of most of their neighbours, so their colour is an inference.
+The picture is r25's final database, drawn by `scripts/layout_png.py` from `build/mud/final.def` (`make picture`): the ten SRAMs, the standard cells coloured by unit and the clock trunk. Registers carry their unit in their names; the cells that synthesis flattened take the unit of most of their neighbours, so their colour is an inference.
 
 ## Targets and results
 
-Every figure comes from the closing run r21 (`runs/r21-clean-run.rst`)
-unless the row names another run: its flow from a fresh clone of a0b38ce
-through the ECO's third round, the ECO's rounds 4 and 5 and the stages
-after them at 2c47b94, which changes no earlier stage's inputs, and its
-sign-off run and own checks at 9f9b5b5. Runs are listed in
-`runs/README.rst`.
+Every figure comes from the signed-off run r25 (`runs/r25-signoff-run.rst`)
+unless the row names another run: its flow from a fresh clone of 6d80673
+through the views, and its sign-off run and own checks at bfc05c0. Runs
+are listed in `runs/README.rst`.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 14 of 14 items (11 runs, the reset window run among them) | 9f9b5b5, r21 sign-off run |
-| gate simulation | bench on the final netlist | gatesim passes on the synthesized and final netlists, 22 of 22 items; equivalence to the synthesized netlist proved (6 of 6) | 9f9b5b5, r21 sign-off run |
-| RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 15,704 of 18,328 registers' next states proved, the other 2,624 (the lanes' accumulators) with no difference in 64 random runs of 20,000 cycles | 9f9b5b5, r21 sign-off run |
-| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | 9f9b5b5, r21 sign-off run |
-| line and branch coverage | 90% | 99.6% and 98.7% | 9f9b5b5, r21 sign-off run |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 9f9b5b5, r21 sign-off run |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 2.28 ps at SS, 164.9 ps at TT, 238.1 ps at FF (`func`); TNS 0 | 9f9b5b5, r21 sign-off run |
-| hold | no violation | met by 3.0 ps at FF, 8.2 ps at TT, 10.0 ps at SS, in `func` and `shift` | 9f9b5b5, r21 sign-off run |
-| shift mode | 100 MHz | setup met by 5,132 ps at SS; hold as above | 9f9b5b5, r21 sign-off run |
-| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 282.5 ps at `_304355__leaf24/SE`, capacitance 15.4 of 23.0 fF | 9f9b5b5, r21 sign-off run |
-| clock slew | 60 ps at TT | 40.05 ps at worst (`u_ingress.chan_wr_data[45]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.3 ps of the mean arrival | 9f9b5b5, r21 sign-off run |
-| skew and insertion delay | 80 ps and 350 ps at SS | register skew 51.2 ps, latest register 331.3 ps (`make check-clock` on the extraction) | 9f9b5b5, r21 `make check-clock` |
-| SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 10 of 10 within, from 5.0 ps early to 6.6 ps late against 223.7 ps | 9f9b5b5, r21 `make check-clock` |
-| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5 | 2c47b94, r21, probe of `final.odb` (`runs/r21-clean-run.rst`) |
-| cells | about 50,000 planned, sign-off setting 150,000 | 163,609 synthesized (17,975 flops), 175,804 in the final database (taps aside); size passes | a0b38ce, r21 (synthesis); 2c47b94, r21 (final database) |
-| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 59% routed | a0b38ce, r21 (floorplan to global route) |
-| scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | 9f9b5b5, r21 `make check-floorplan`, `make scan-shift` |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.55%, LVT 26.63%, RVT 61.82% in the signed database (`make check-vt`) | 2c47b94, r21 leakage stage; 9f9b5b5, r21 `make check-vt` |
-| leakage at TT | reported before and after recovery | standard cells 518.2 uW before, 325.8 uW after; 1,806.9 and 1,614.5 uW with SRAMs and taps (estimates: typical-only SRAM views) | 2c47b94, r21 leakage stage |
-| power | reported | 106.8 mW at TT on the workload (internal 60.5, switching 20.2, leakage 1.6; SRAMs 63.7, clock network 8.8); an estimate, the SRAM views being typical only | 9f9b5b5, r21 sign-off run |
-| power grid | M8 and M9 | one mesh of M8 and M9 straps over the whole core, the SRAM grids joined to it; grid check passes, 7 of 7 items | 9f9b5b5, r21 sign-off run |
-| static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | 9f9b5b5, r21 sign-off run |
-| routing | no overflow, no violation | global route 0 overflow (24.8% of resources); detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 176,587 signal nets open, no short), 977,377 um of signal wire and 1,830,836 vias | a0b38ce and 2c47b94, r21 (route and ECO); 9f9b5b5, r21 sign-off run |
-| DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | 9f9b5b5, r21 sign-off run |
-| four-state check | no control output unknown after reset | all four cases pass: `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808 (`make xcheck` on the synthesized netlist) | 9f9b5b5, r21 `make xcheck` |
-| hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 9f9b5b5, r21 sign-off run |
+| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 14 of 14 items (11 runs, the reset window run among them) | bfc05c0, r25 sign-off run |
+| gate simulation | bench on the final netlist | gatesim passes on the synthesized and final netlists, 22 of 22 items; equivalence to the synthesized netlist proved (6 of 6) | bfc05c0, r25 sign-off run |
+| RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 2,624 of 55,653 compare points (the lanes' accumulators) rest on 20,000 random cycles and are not proved | bfc05c0, r25 sign-off run |
+| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | bfc05c0, r25 sign-off run |
+| line and branch coverage | 90% | 99.6% and 98.7% | bfc05c0, r25 sign-off run |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (three survivors, see below) | bfc05c0, r25 sign-off run |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 0.44 ps at SS, 163.6 ps at TT, 237.2 ps at FF (`func`); TNS 0 | bfc05c0, r25 sign-off run |
+| hold | no violation | met by 3.3 ps at FF, 7.9 ps at TT, 10.0 ps at SS, in `func` and `shift` | bfc05c0, r25 sign-off run |
+| shift mode | 100 MHz | setup met by 5,130 ps at SS; hold as above | bfc05c0, r25 sign-off run |
+| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 270 ps at `_304255_/ENA`, capacitance 15.3 of 23.0 fF | bfc05c0, r25 sign-off run |
+| clock slew | 60 ps at TT | 39.88 ps at worst (`u_solver.estimate_q[7][61]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.9 ps of the mean arrival | bfc05c0, r25 sign-off run |
+| skew and insertion delay | 80 ps and 350 ps at SS | register skew 66.6 ps, latest register 346.8 ps (`make check-clock` on the extraction) | bfc05c0, r25 `make check-clock` |
+| SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 10 of 10 within 10 ps of 223.3 ps | bfc05c0, r25 `make check-clock` |
+| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5; not probed again on r25 | 2c47b94, r21, probe of `final.odb` (`runs/r21-clean-run.rst`) |
+| cells | about 50,000 planned, sign-off setting 150,000 | 163,609 synthesized (17,975 flops), 175,814 in the final database (taps aside); size passes | bfc05c0, r25 sign-off run |
+| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 59% routed | 6d80673, r25 (floorplan to global route) |
+| scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | bfc05c0, r25 `make check-floorplan`, `make scan-shift` |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.43%, LVT 26.74%, RVT 61.83% in the signed database (`make check-vt`) | 6d80673, r25 leakage stage; bfc05c0, r25 `make check-vt` |
+| leakage at TT | reported before and after recovery | standard cells 518.2 uW before, 324.3 uW after; 1,806.9 and 1,613.0 uW with SRAMs and taps (estimates: typical-only SRAM views) | 6d80673, r25 leakage stage |
+| power | reported | 106.8 mW at TT on the workload (internal 60.5, switching 20.2, leakage 1.6; SRAMs 63.7, clock network 8.9); an estimate, the SRAM views being typical only | bfc05c0, r25 sign-off run |
+| power grid | M8 and M9 | one mesh of M8 and M9 straps over the whole core, the SRAM grids joined to it; grid check passes, 7 of 7 items | bfc05c0, r25 sign-off run |
+| static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | bfc05c0, r25 sign-off run |
+| routing | no overflow, no violation | global route 0 overflow; detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 176,597 signal nets open, no short), 977,179 um of signal wire and 1,830,196 vias | 6d80673, r25 (route and ECO); bfc05c0, r25 sign-off run |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | bfc05c0, r25 sign-off run |
+| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808; the same on r25's final netlist, run once outside `make signoff` | bfc05c0, r25 `make xcheck` |
+| hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | bfc05c0, r25 sign-off run |
 | CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 664 s with 4 threads and an empty HOME | 24e5522, `.ci/run` |
-| `make signoff` | one command from a clean checkout, at most 6 hours | r24: one command, no intervention, 4 h 3 min; verdict SIGNOFF FAIL on `rebuilt` alone (committed views are r21's), 28 passed. r21, the signed-off run, ran partly by hand: 3 h 58 min of run time | 24e5522, r24; a0b38ce to 9f9b5b5, r21 |
+| `make signoff` | one command from a clean checkout, at most 6 hours | r25: one command from a clean checkout of 6d80673 to the views, 2 h 57 min, then the sign-off step at bfc05c0 on the same build, 95 min; 4 h 31 min of run time. r24 ran as one command without intervention in 4 h 3 min and failed only `rebuilt` | 6d80673 and bfc05c0, r25; 24e5522, r24 |
 
 ## Closed and open
 
@@ -119,37 +112,37 @@ Closed since r21, by runs of the present flow:
 - **Run time:** r24 ran `make signoff` from a clean checkout as one
   command in 4 hours 3 minutes, within the 6-hour target.
 
+Closed by r25 (`runs/r25-signoff-run.rst`):
+
+- **Views of the present flow** (bfc05c0): r25's abstract, timing models
+  and constraints are the committed copies, and sign-off's `rebuilt`
+  passes, 5 of 5 items. The abstract was r21's unchanged.
+- **Repeatability after detailed routing, by figures:** every figure that
+  r24's record gives for mirroring, global route, detailed route, each
+  ECO round, leakage recovery and the views came out the same in r25,
+  among them the ECO's SRAM retiming, its two split buffers on
+  `net10887`, the Vt counts to the cell and the leakage to the nW.
+
 Still open:
 
-- **`make signoff` as one command:** r21 was started as one command from a
-  fresh clone and stopped after the ECO's third round left slew
-  violations; its later parts ran by hand and as further make steps. r24
-  (`make signoff` from a fresh clone of 24e5522, `runs/r24-one-command.rst`)
-  ran without intervention to its verdict in 4 hours 3 minutes: `SIGNOFF
-  FAIL mud: 28 passed; failed: rebuilt`, with setup +0.44 ps and hold
-  +3.28 ps at sign-off, SLVT 11.43% and RVT 61.83%, and all five own
-  checks passing (insertion delay 346.8 ps, register skew 66.6 ps).
-  `rebuilt` fails because the committed views are r21's and differ from
-  r24's. The views of the present flow have to be committed, with
-  `doc/integration.rst` redone from them, and one clean run started at
-  that commit, before the command can end in `SIGNOFF PASS`.
-- **Repeatability after detailed routing:** the ECO, leakage recovery,
-  final stage and views of the present flow have run to the end once (r24;
-  r23 ran an earlier ECO), and no two of their databases were compared, so
-  their repeatability is not shown. r24's ECO's first round and global
-  route gave r23's figures exactly. Which state of the session the old
-  in-session mirroring depended on is not traced.
-- **ECO slew step:** it has run on one routed database (r24), where it
-  fixed one net; a net whose split pins stay over the bar would be left to
-  the ECO's last round.
-- **Clock insertion:** r24's latest register is 346.8 ps from the pin
-  (bar 350 ps) and register skew 66.6 ps, against r21's 331.3 ps and
-  51.2 ps; why the `u_solver.estimate_q[3]` registers came later was not
-  traced.
-- **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23 and
-  r24, within `check-clock`'s 10 ps but outside the ECO's aim of 5 ps.
-- **Views:** the committed views are r21's and the present flow does not
-  rebuild them (above).
+- **One clean `make signoff` at the signed-off commit:** r25's stages
+  ran as one `make signoff` from a fresh clone of 6d80673, which was
+  stopped at its sign-off step; the views were then committed (bfc05c0,
+  which changes no input of any stage) and `make signoff` at bfc05c0 in
+  the same checkout ran the sign-off step alone. No single run from a
+  clean checkout of bfc05c0 has been made; it takes about 4 hours.
+- **Byte repeatability after detailed routing:** r24's databases were
+  lost with its machine, so r25 was compared with r24 by figures only.
+- **ECO slew step:** it has run on the same routed database twice (r24,
+  r25), where it fixed one net; a net whose split pins stay over the bar
+  would be left to the ECO's last round.
+- **Clock insertion:** r24's and r25's latest register is 346.8 ps from
+  the pin (bar 350 ps) and register skew 66.6 ps, against r21's 331.3 ps
+  and 51.2 ps; why the `u_solver.estimate_q[3]` registers came later was
+  not traced.
+- **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23,
+  r24 and r25, within `check-clock`'s 10 ps but outside the ECO's aim of
+  5 ps.
 - **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
   accumulators, rest on random cycles and are not proved.
 - **Mutants:** three survive (`g_lane[1].u_lane.command_antenna_q[2]`
@@ -169,8 +162,11 @@ Still open:
   the 96-pin scan-enable net `net10914` into the reroute was not traced;
   the extra rounds repair it after the fact.
 - **Not run or only partly run:** Sign-off's DRC
-  judges 107 of the die's 532 windows, as configured. The four-state check
-  runs on the synthesized netlist, not the final one. The port timing of
+  judges 107 of the die's 532 windows, as configured. The own checks run the
+  four-state check on the synthesized netlist; it was also run once on
+  r25's final netlist (`make xcheck NETLIST=build/mud/final.v`, one case
+  to an invocation), where all four cases passed with the synthesized
+  netlist's cycle counts, but that run is not part of `make signoff`. The port timing of
   the models and of sign-off were compared by port group, not path by
   path. Power and IR drop are estimates, the SRAM views being typical
   only.
@@ -204,6 +200,13 @@ r24, `make signoff NUM_THREADS=8 ROUTE_THREADS=14` from a fresh clone of
 minutes to the views, 79 minutes of sign-off run with the own checks
 beside it; stage times in `runs/r24-one-command.rst`). Its verdict failed
 only `rebuilt` (above).
+
+r25, the signed-off run, ran the same command from a fresh clone of
+6d80673 from 18:53:31 to its views at 21:50:18 UTC (2 hours 57 minutes),
+and the sign-off step at bfc05c0 from 22:21:35 to 23:56:09 (95 minutes,
+with a four-state run on the final netlist beside it at low priority):
+4 hours 31 minutes of run time, within the 6-hour target (stage times in
+`runs/r25-signoff-run.rst`).
 
 ## CI
 
@@ -248,12 +251,12 @@ platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `make gpl` | synthesis, floorplan, power grid, scan replacement, global placement and scan stitching into `build/mud/` |
 | `make place` | the same, then repair and detailed placement |
 | `make cts grt route eco leakage final views` | the back-end stages in order, each from the one before: clock tree, global route with repair, detailed route, routed ECO on extracted parasitics, leakage recovery, fill with the final database, DEF and GDS, and the hand-off views |
-| `make signoff` | everything to GDS and views, then `signoff run signoff/mud.toml --record` and the project's own checks side by side |
+| `make signoff` | one command from a clean checkout, at most 6 hours | r25: one command from a clean checkout of 6d80673 to the views, 2 h 57 min, then the sign-off step at bfc05c0 on the same build, 95 min; 4 h 31 min of run time. r24 ran as one command without intervention in 4 h 3 min and failed only `rebuilt` | 6d80673 and bfc05c0, r25; 24e5522, r24 |
 | `make own-checks` | `check-floorplan`, `check-clock` (skew, insertion delay, SRAM clock advance), `check-vt` (Vt mix and leakage at TT), `scan-shift` (every chain of the final netlist) and `xcheck` (four-state simulation of the synthesized netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -f ci.mk model-check check-cases` | model self-test, widths against floating-point descent, vectors up to date |
 | `make -f ci.mk ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `python3 scripts/port_timing.py --mean-ss 303.2 --mean-ff 217.5` | port timing and clock figures of the integration notes, from the committed Liberty models |
+| `python3 scripts/port_timing.py --mean-ss 303.0 --mean-ff 217.3` | port timing and clock figures of the integration notes, from the committed Liberty models |
 | `bash .ci/run` | what CI runs |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (or by
