@@ -235,44 +235,39 @@ and 10 ps for outputs. Model figures are the worst bit and edge, and
 clock-to-output is taken at the constraints' loads (10 fF on
 ``m_axis_tdata``, ``tvalid`` and ``tlast``, 4 fF elsewhere).
 
-.. table:: Port timing of r25's models and r21's sign-off at the pins (ps)
+.. table:: Port timing of r25 at the models' pins (ps)
 
    =================  ======  =========  =======  ==============  =======  ===============
    ports              budget  SS setup   margin   FF hold         margin   sign-off slack,
                                                                            setup / hold
    =================  ======  =========  =======  ==============  =======  ===============
-   ``s_axis_tdata``   400     146.4      120.6    145.3           62.0     64.4 / 26.9
-   ``s_axis_tvalid``  400     130.1      136.9    132.9           74.4     85.6 / 38.4
-   ``s_axis_tlast``   400     43.2       223.8    146.4           60.9     273.9 / 26.9
-   ``m_axis_tready``  500     88.5       78.5     139.2           68.1     27.1 / 31.3
+   ``s_axis_tdata``   400     146.4      120.6    145.3           62.0     63.9 / 27.3
+   ``s_axis_tvalid``  400     130.1      136.9    132.9           74.4     86.2 / 39.7
+   ``s_axis_tlast``   400     43.2       223.8    146.4           60.9     274.3 / 26.7
+   ``m_axis_tready``  500     88.5       78.5     139.2           68.1     25.7 / 33.5
    =================  ======  =========  =======  ==============  =======  ===============
 
-.. table:: Clock-to-output of r25's models and r21's sign-off at the pins (ps)
+.. table:: Clock-to-output of r25 at the models' pins (ps)
 
    =================  ======  ==========  =======  ==========  =======  ===============
    ports              budget  SS, worst   margin   FF, least   margin   sign-off slack,
                                                                         setup / hold
    =================  ======  ==========  =======  ==========  =======  ===============
-   ``m_axis_tdata``   500     479.8       293.2    295.7       68.4     309.6 / 49.4
-   ``m_axis_tvalid``  500     489.8       283.2    313.5       86.2     298.6 / 65.3
-   ``m_axis_tlast``   500     488.1       284.9    312.3       85.0     300.6 / 63.4
-   ``s_axis_tready``  400     428.5       444.5    283.0       55.7     448.0 / 43.8
+   ``m_axis_tdata``   500     479.8       293.2    295.7       68.4     310.6 / 48.4
+   ``m_axis_tvalid``  500     489.8       283.2    313.5       86.2     300.1 / 63.8
+   ``m_axis_tlast``   500     488.1       284.9    312.3       85.0     301.9 / 61.9
+   ``s_axis_tready``  400     428.5       444.5    283.0       55.7     447.7 / 43.5
    =================  ======  ==========  =======  ==========  =======  ===============
 
-The model columns are r25's. The sign-off slack column is still r21's
-(``build/signoff/mud/timing/func`` of r21's run): r25's sign-off timing
-tables were not read port group by port group. r25's sign-off passed every
-setup and hold item at every corner, with output hold at least 43.5 ps
-(``s_axis_tready`` at FF). Every port meets its budget in the models and
-in r21's sign-off. The sign-off
+Every port meets its budget in the models and in sign-off. The sign-off
 slacks come from flat timing of the netlist with its SPEF (setup at SS, hold
 at FF, ``func``), with a ``BUFx4`` driving every input and ``clk`` and with
 5% derates on cells and wires. The models carry neither, so their input
-margins are larger: 53 to 57 ps at setup on ``s_axis_tdata``,
+margins are larger: 51 to 57 ps at setup on ``s_axis_tdata``,
 ``s_axis_tvalid`` and ``m_axis_tready``, and 34 to 35 ps at hold on every
 input. The top should therefore time the input ports with the netlist and
 SPEF and not with the models alone. At ``s_axis_tlast`` the sign-off slack
-is 50.9 ps above the model's margin; the two were not compared path by
+is 50.5 ps above the model's margin; the two were not compared path by
 path. The sign-off slacks are the least of each port group in sign-off's
 timing tables (``build/signoff/mud/timing/func``), and the model figures
 come from ``python3 scripts/port_timing.py --mean-ss 303.0 --mean-ff 217.3``.
