@@ -127,6 +127,27 @@ cycles as on the synthesized netlist.
 The layout picture ``runs/layout.png`` was drawn from r25's
 ``final.def`` by ``scripts/layout_png.py``.
 
+Latest registers
+----------------
+
+``report_checks -format full_clock_expanded`` on r25's final database and
+SPEF at SS, to ``u_solver.estimate_q[3][18]`` (the latest register, 346.8
+ps in ``check-clock``), gives its capture clock through the trunk, four
+levels of ``BUFx24``, ``clkbuf_leaf_11_clk``, then ``clkbuf_eco_110866``
+(``BUFx12``, 36.5 ps) and the clock gate ``_304268__leaf3``. The ECO's
+first round inserted that buffer (``9_eco.log``)::
+
+   eco: _304273__leaf5 CLK 57.5 ps at SS on clknet_leaf_11_clk
+   eco: _304273__leaf9 CLK 59.4 ps at SS on clknet_leaf_11_clk
+   eco: _304268__leaf3 CLK 55.0 ps at SS on clknet_leaf_11_clk
+   eco: 4 clock buffers for 31 register clock pins
+
+so the three gates' registers take the buffer's delay, which nothing takes
+back. The register at the mean, ``u_solver.estimate_q[0][12]``, has no such
+buffer on its path. This is the cause of r24's and r25's later tail as far
+as r25 shows; r21's ECO log is lost, so it is not known whether r21 buffered
+these gates.
+
 What this run does not show
 ---------------------------
 

@@ -138,8 +138,15 @@ Still open:
   would be left to the ECO's last round.
 - **Clock insertion:** r24's and r25's latest register is 346.8 ps from
   the pin (bar 350 ps) and register skew 66.6 ps, against r21's 331.3 ps
-  and 51.2 ps; why the `u_solver.estimate_q[3]` registers came later was
-  not traced.
+  and 51.2 ps. Traced on r25's final database (clock path of
+  `u_solver.estimate_q[3][18]` at SS): the ECO's first round found the
+  CLK pins of three leaf clock gates on `clknet_leaf_11_clk` at 55.0 to
+  59.4 ps, over the flow's 55 ps aim (`9_eco.log`), and put
+  `clkbuf_eco_110866` (`BUFx12`) in front of them, which adds 36.5 ps to
+  the registers behind `_304268__leaf3`, the `estimate_q[3]` registers.
+  The step adds a buffer's delay without taking it back elsewhere; r21's
+  ECO log was lost with its machine, so whether it buffered the same
+  gates is not known. Not changed in this session.
 - **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23,
   r24 and r25, within `check-clock`'s 10 ps but outside the ECO's aim of
   5 ps.
