@@ -73,7 +73,7 @@ are listed in `runs/README.rst`.
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | bfc05c0, r25 sign-off run |
 | four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808; the same on r25's final netlist, run once outside `make signoff` | bfc05c0, r25 `make xcheck` |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | bfc05c0, r25 sign-off run |
-| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 664 s with 4 threads and an empty HOME | 24e5522, `.ci/run` |
+| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 687 s with 4 threads and an empty HOME | 4fd6b7d, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | r25: one command from a clean checkout of 6d80673 to the views, 2 h 57 min, then the sign-off step at bfc05c0 on the same build, 95 min; 4 h 31 min of run time. r24 ran as one command without intervention in 4 h 3 min and failed only `rebuilt` | 6d80673 and bfc05c0, r25; 24e5522, r24 |
 
 ## Closed and open
@@ -220,7 +220,9 @@ with a four-state run on the final netlist beside it at low priority):
 CI (`.ci/run`) installs what it uses, runs the sources' sign-off (lock,
 design, bench, coverage, mutants) beside the flow through global
 placement, then the early sign-off on a legalized copy of that database and
-the floorplan and scan check side by side. From a fresh clone of 24e5522,
+the floorplan and scan check side by side. From a fresh clone of 4fd6b7d,
+with an empty HOME, a bare environment but for `FLOW_HOME` and 4 threads,
+it passed all six steps in 687 s beside nothing else. From a fresh clone of 24e5522,
 with an empty HOME, a bare environment and 4 threads, it passed all six
 steps in 664 s (11.1 minutes; the flow through global placement 529 s, the
 sources' sign-off 366 s beside it, the early sign-off 131 s), within the
