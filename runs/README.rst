@@ -128,7 +128,7 @@ over the slew bar, which its ``repair_design`` found and did not change, and
 24e5522 adds the step that splits such nets. Run r24 is ``make signoff``
 from a fresh clone of 24e5522, which ran without intervention to its
 verdict in 4 h 3 min: every check passed but ``rebuilt``, since the
-committed views are r21's. Its row gives sign-off's figures.
+committed views were then r21's. Its row gives sign-off's figures.
 
 Run r25 is ``make signoff`` from a fresh clone of 6d80673 (r24's flow),
 stopped when its sign-off step began; its views were committed in bfc05c0

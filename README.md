@@ -78,7 +78,7 @@ are listed in `runs/README.rst`.
 
 ## Closed and open
 
-Closed by r21, each with its figure above:
+Closed by r21 (release 1.1) and met again in r25, each with r25's figure above:
 
 - **SRAM clock advance:** the first round of the routed ECO sets each SRAM
   again on the extraction (`flow/sram_clock.tcl`, a0b38ce), by taking out
@@ -133,6 +133,8 @@ Still open:
   clean checkout of bfc05c0 has been made; it takes about 4 hours.
 - **Byte repeatability after detailed routing:** r24's databases were
   lost with its machine, so r25 was compared with r24 by figures only.
+- **Release run:** `signoff run --release` has not run on r25, so release
+  1.1 (tag `v1.1`, r21) stays the released state and no tag names r25.
 - **ECO slew step:** it has run on the same routed database twice (r24,
   r25), where it fixed one net; a net whose split pins stay over the bar
   would be left to the ECO's last round.
