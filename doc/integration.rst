@@ -7,7 +7,11 @@ macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
 row. Every figure below comes from run r25 (``runs/r25-signoff-run.rst``;
 the flow from a clean clone of 6d80673, the sign-off run at bfc05c0,
 sign-off figures recorded in ``runs/signoff.csv``) unless another run is
-named. r25 is signed off (``SIGNOFF PASS``).
+named. Run r26 (``runs/r26-clean-run.rst``), one ``make signoff`` from a
+clean clone of d8a7351, rebuilt r25's final database, netlist, DEF and
+views byte for byte, and its sign-off timing tables equal r25's, so the
+figures are r26's too. r26 is signed off (``SIGNOFF PASS``) and is
+release 1.2.
 
 Views
 -----
@@ -132,6 +136,13 @@ are within 10 ps of their target of 223.3 ps; the earliest is lane 1's
 channel SRAM at 219.9 ps. The check prints no per-SRAM figure when it
 passes; the ECO's first round left lane 2's residual SRAM at 232.7 ps
 against its own target of 222.9 ps (``eco_summary.rpt``).
+
+The least hold slack inside the block is 3.3 ps at FF, with the
+constraints' ``BUFx4`` driving ``clk``. A top that drives ``clk`` with
+another slew moves the tree's arrivals, and its branches need not move
+alike, so hold inside the block should be checked in the top's flat timing
+with the block's netlist and SPEF. The block was timed with no other
+driver on ``clk``.
 
 Reset
 -----

@@ -831,4 +831,6 @@ final database finds the trunk's three nets and the port net on M6 and M7
 but for 0.3 to 0.9 um a net on M3 to M5 where they reach the buffers'
 pins. The other clock nets that clock no register (tree levels, SRAM
 feeds) carry up to 8.1 um a net below M6, at their pins and around the
-grid's via stacks.
+grid's via stacks. In run r26, ``scripts/clock_layers.py`` on the final
+DEF finds the trunk and port nets with 0.17 to 0.77 um a net below M6, and
+the other 51 nets that clock no register with up to 6.5 um.

@@ -36,6 +36,7 @@ reached. Records of the runs that decided something are beside this file.
    r23  d166458  views            +3.3      0         +3.3  0         0       29,141      ``r23-deterministic-run``
    r24  24e5522  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r24-one-command``
    r25  bfc05c0  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r25-signoff-run``
+   r26  d8a7351  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r26-clean-run``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -134,8 +135,12 @@ Run r25 is ``make signoff`` from a fresh clone of 6d80673 (r24's flow),
 stopped when its sign-off step began; its views were committed in bfc05c0
 and ``make signoff`` at bfc05c0 ran the sign-off step on the same build and
 ended in ``SIGNOFF PASS``. Every figure it shares with r24's record is
-equal. Its row gives sign-off's figures, and ``layout.png`` is its final
-database.
+equal. Its row gives sign-off's figures.
+
+Run r26 is ``make signoff`` from a fresh clone of d8a7351, which holds
+r25's views, and ran without intervention to ``SIGNOFF PASS``. Every
+database it built is byte for byte r25's. Its row gives sign-off's
+figures, and ``layout.png`` is its final database.
 
 Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from

@@ -10,75 +10,75 @@ channel estimates, samples and configuration in, and LLRs out.
 
 ## Verdict
 
-Run r25 signs off. Its stages ran as `make signoff NUM_THREADS=8
-ROUTE_THREADS=14` from a fresh clone of 6d80673 (the flow of 24e5522),
-which was stopped when its sign-off step began; its views were committed
-in bfc05c0, which changes no input of any stage, and `make signoff` at
-bfc05c0 in the same checkout then ran `signoff run signoff/mud.toml -j 14
---record` with the project's own checks beside it, and ended at 23:56:09
-UTC on 2026-12-22 with
+Run r26 signs off from one command. `make signoff NUM_THREADS=8
+ROUTE_THREADS=14` ran from a fresh clone of d8a7351 into an empty build
+folder, with no intervention, from 00:31:51 to 04:41:35 UTC on 2026-12-23
+(4 hours 10 minutes), and ended with
 
     SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-in 5,674 s. It wrote `runs/signoff.csv`. All five own checks passed
-(`check-floorplan`, `check-clock`, `check-vt`, `scan-shift`, `xcheck`), so
-`make signoff` exited with status 0. The kit has no antenna rules, the block
-has no hardened sub-block, and the configuration freezes nothing and lists
-no fault runs. `signoff/pending` is empty. The record is
-`runs/r25-signoff-run.rst`.
+and exit status 0. The sign-off run (`signoff run signoff/mud.toml -j 14
+--record`) wrote `runs/signoff.csv`, and all five own checks passed beside
+it (`check-floorplan`, `check-clock`, `check-vt`, `scan-shift`, `xcheck`).
+The kit has no antenna rules, the block has no hardened sub-block, and the
+configuration freezes nothing and lists no fault runs. `signoff/pending` is
+empty. The record is `runs/r26-clean-run.rst`.
 
-No single `make signoff` from a clean checkout of bfc05c0 has run (about
-4 hours); the stages above came from the clean run at 6d80673, whose stage
-inputs are bfc05c0's. `signoff run --release` has not run on r25.
+Every database of r26, from the synthesized netlist to the final database,
+DEF and netlist, is byte for byte r25's, and so are the views; r26's SPEF
+and GDS differ from r25's only in their dates. r25 (`runs/r25-signoff-run.rst`)
+had made the same build in two parts, with the views committed between
+them.
 
-Release 1.1 (tag `v1.1`, 44de380) is r21's state, the last that passed
-`signoff run --release` (30 passed); release 1.0 (tag `v1.0`) was r20's.
+`signoff run signoff/mud.toml --release` then passed on r26's build, 30
+passed (`record` among them, 19 of 19 items against `runs/signoff.csv`).
+Release 1.2 (tag `v1.2`) is r26's state. Release 1.1 (tag `v1.1`,
+44de380) was r21's and release 1.0 (tag `v1.0`) r20's.
 
 ![placed layout](runs/layout.png)
 
-The picture is r25's final database, drawn by `scripts/layout_png.py` from `build/mud/final.def` (`make picture`): the ten SRAMs, the standard cells coloured by unit and the clock trunk. Registers carry their unit in their names; the cells that synthesis flattened take the unit of most of their neighbours, so their colour is an inference.
+The picture is r26's final database, drawn by `scripts/layout_png.py` from `build/mud/final.def` (`make picture`): the ten SRAMs, the standard cells coloured by unit and the clock trunk. Registers carry their unit in their names; the cells that synthesis flattened take the unit of most of their neighbours, so their colour is an inference.
 
 ## Targets and results
 
-Every figure comes from the signed-off run r25 (`runs/r25-signoff-run.rst`)
-unless the row names another run: its flow from a fresh clone of 6d80673
-through the views, and its sign-off run and own checks at bfc05c0. Runs
-are listed in `runs/README.rst`.
+Every figure comes from the signed-off run r26 (`runs/r26-clean-run.rst`),
+one `make signoff` from a fresh clone of d8a7351, unless the row names
+another run. Runs are listed in `runs/README.rst`.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 14 of 14 items (11 runs, the reset window run among them) | bfc05c0, r25 sign-off run |
-| gate simulation | bench on the final netlist | gatesim passes on the synthesized and final netlists, 22 of 22 items; equivalence to the synthesized netlist proved (6 of 6) | bfc05c0, r25 sign-off run |
-| RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 2,624 of 55,653 compare points (the lanes' accumulators) rest on 20,000 random cycles and are not proved | bfc05c0, r25 sign-off run |
-| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | bfc05c0, r25 sign-off run |
-| line and branch coverage | 90% | 99.6% and 98.7% | bfc05c0, r25 sign-off run |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (three survivors, see below) | bfc05c0, r25 sign-off run |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 0.44 ps at SS, 163.6 ps at TT, 237.2 ps at FF (`func`); TNS 0 | bfc05c0, r25 sign-off run |
-| hold | no violation | met by 3.3 ps at FF, 7.9 ps at TT, 10.0 ps at SS, in `func` and `shift` | bfc05c0, r25 sign-off run |
-| shift mode | 100 MHz | setup met by 5,130 ps at SS; hold as above | bfc05c0, r25 sign-off run |
-| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 270 ps at `_304255_/ENA`, capacitance 15.3 of 23.0 fF | bfc05c0, r25 sign-off run |
-| clock slew | 60 ps at TT | 39.88 ps at worst (`u_solver.estimate_q[7][61]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.9 ps of the mean arrival | bfc05c0, r25 sign-off run |
-| skew and insertion delay | 80 ps and 350 ps at SS | register skew 66.6 ps, latest register 346.8 ps (`make check-clock` on the extraction) | bfc05c0, r25 `make check-clock` |
-| SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 10 of 10 within 10 ps of 223.3 ps | bfc05c0, r25 `make check-clock` |
-| clock trunk | M6 and M7 | the trunk's nets on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5; not probed again on r25 | 2c47b94, r21, probe of `final.odb` (`runs/r21-clean-run.rst`) |
-| cells | about 50,000 planned, sign-off setting 150,000 | 163,609 synthesized (17,975 flops), 175,814 in the final database (taps aside); size passes | bfc05c0, r25 sign-off run |
-| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 59% routed | 6d80673, r25 (floorplan to global route) |
-| scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | bfc05c0, r25 `make check-floorplan`, `make scan-shift` |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.43%, LVT 26.74%, RVT 61.83% in the signed database (`make check-vt`) | 6d80673, r25 leakage stage; bfc05c0, r25 `make check-vt` |
-| leakage at TT | reported before and after recovery | standard cells 518.2 uW before, 324.3 uW after; 1,806.9 and 1,613.0 uW with SRAMs and taps (estimates: typical-only SRAM views) | 6d80673, r25 leakage stage |
-| power | reported | 106.8 mW at TT on the workload (internal 60.5, switching 20.2, leakage 1.6; SRAMs 63.7, clock network 8.9); an estimate, the SRAM views being typical only | bfc05c0, r25 sign-off run |
-| power grid | M8 and M9 | one mesh of M8 and M9 straps over the whole core, the SRAM grids joined to it; grid check passes, 7 of 7 items | bfc05c0, r25 sign-off run |
-| static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | bfc05c0, r25 sign-off run |
-| routing | no overflow, no violation | global route 0 overflow; detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 176,597 signal nets open, no short), 977,179 um of signal wire and 1,830,196 vias | 6d80673, r25 (route and ECO); bfc05c0, r25 sign-off run |
-| DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | bfc05c0, r25 sign-off run |
-| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808; the same on r25's final netlist, run once outside `make signoff` | bfc05c0, r25 `make xcheck` |
-| hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | bfc05c0, r25 sign-off run |
+| bit-exact LLRs against the model | all bench runs | bench passes on the RTL, 14 of 14 items (11 runs, the reset window run among them) | d8a7351, r26 sign-off run |
+| gate simulation | bench on the final netlist | gatesim passes on the synthesized and final netlists, 22 of 22 items; equivalence to the synthesized netlist proved (6 of 6) | d8a7351, r26 sign-off run |
+| RTL proof | final netlist equal to the RTL | passes, 7 of 7 items; 2,624 of 55,653 compare points (the lanes' accumulators) rest on 20,000 random cycles and are not proved | d8a7351, r26 sign-off run |
+| sustained throughput | at most 261 cycles a subcarrier-symbol | 253.18 (bench `case=workload`) | d8a7351, r26 sign-off run |
+| line and branch coverage | 90% | 99.6% and 98.7% | d8a7351, r26 sign-off run |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (three survivors, see below) | d8a7351, r26 sign-off run |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup met by 0.44 ps at SS, 163.6 ps at TT, 237.2 ps at FF (`func`); TNS 0 | d8a7351, r26 sign-off run |
+| hold | no violation | met by 3.3 ps at FF, 7.9 ps at TT, 10.0 ps at SS, in `func` and `shift` | d8a7351, r26 sign-off run |
+| shift mode | 100 MHz | setup met by 5,130 ps at SS; hold as above | d8a7351, r26 sign-off run |
+| slew, capacitance, fanout | 320 ps at SS | passes, 13 of 13 items; worst 270 ps at `_304255_/ENA`, capacitance 15.3 of 23.0 fF | d8a7351, r26 sign-off run |
+| clock slew | 60 ps at TT | 39.88 ps at worst (`u_solver.estimate_q[7][61]`), 0 of 17,975 register clock pins over, in `func` and `shift`; port registers within 12.9 ps of the mean arrival | d8a7351, r26 sign-off run |
+| skew and insertion delay | 80 ps and 350 ps at SS | register skew 66.6 ps, latest register 346.8 ps (`make check-clock` on the extraction) | d8a7351, r26 `make check-clock` |
+| SRAM clock advance | 80 ps ahead of the flops' median, within 10 ps | 10 of 10 within 10 ps of 223.3 ps | d8a7351, r26 `make check-clock` |
+| clock trunk | M6 and M7 | the trunk's nets (`clk`, `clknet_trunk_0` to `clknet_trunk_2`) on M6 and M7 but for 0.17 to 0.77 um a net of pin access on M3 to M5; the other 51 clock nets that clock no register carry up to 6.5 um a net below M6 | d8a7351, r26, `python3 scripts/clock_layers.py build/mud/final.def` |
+| cells | about 50,000 planned, sign-off setting 150,000 | 163,609 synthesized (17,975 flops), 175,814 in the final database (taps aside); size passes | d8a7351, r26 sign-off run |
+| outline | 3:2, long side horizontal, 53% at start; die at most 51,760.2 um2 | 278.64 x 185.76 um (51,760.2 um2); 55.0% at the floorplan, 59% routed | d8a7351, r26 (floorplan to global route) |
+| scan | 20 balanced chains | 20 chains of 898 or 899 flops, all 17,975 flops on a chain (`make check-floorplan`); every chain shifts, 963 cycles (`make scan-shift`) | d8a7351, r26 `make check-floorplan`, `make scan-shift` |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 11.43%, LVT 26.74%, RVT 61.83% in the signed database (`make check-vt`) | d8a7351, r26 leakage stage and `make check-vt` |
+| leakage at TT | reported before and after recovery | standard cells 518.2 uW before, 324.3 uW after; 1,806.9 and 1,613.0 uW with SRAMs and taps (estimates: typical-only SRAM views) | d8a7351, r26 leakage stage |
+| power | reported | 106.8 mW at TT on the workload (internal 60.5, switching 20.2, leakage 1.6; SRAMs 63.7, clock network 8.9); an estimate, the SRAM views being typical only | d8a7351, r26 sign-off run |
+| power grid | M8 and M9 | one mesh of M8 and M9 straps over the whole core, the SRAM grids joined to it; grid check passes, 7 of 7 items | d8a7351, r26 sign-off run |
+| static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | d8a7351, r26 sign-off run |
+| routing | no overflow, no violation | global route 0 overflow; detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 176,597 signal nets open, no short), 977,179 um of signal wire and 1,830,196 vias | d8a7351, r26 (route and ECO) and sign-off run |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | d8a7351, r26 sign-off run |
+| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808; the same on r25's final netlist (byte for byte r26's), run once outside `make signoff` | d8a7351, r26 `make xcheck`; r25 for the final netlist |
+| hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | d8a7351, r26 sign-off run |
 | CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 687 s with 4 threads and an empty HOME | 4fd6b7d, `.ci/run` |
-| `make signoff` | one command from a clean checkout, at most 6 hours | r25: one command from a clean checkout of 6d80673 to the views, 2 h 57 min, then the sign-off step at bfc05c0 on the same build, 95 min; 4 h 31 min of run time. r24 ran as one command without intervention in 4 h 3 min and failed only `rebuilt` | 6d80673 and bfc05c0, r25; 24e5522, r24 |
+| `make signoff` | one command from a clean checkout, at most 6 hours | r26: one command from a fresh clone of d8a7351, without intervention, 4 hours 10 minutes (2 h 51 min to the views, 79 min of sign-off run with the own checks beside it) | d8a7351, r26 |
 
 ## Closed and open
 
-Closed by r21 (release 1.1) and met again in r25, each with r25's figure above:
+Closed by r21 (release 1.1) and met again in r25 and r26, each with r26's figure above:
 
 - **SRAM clock advance:** the first round of the routed ECO sets each SRAM
   again on the extraction (`flow/sram_clock.tcl`, a0b38ce), by taking out
@@ -123,22 +123,23 @@ Closed by r25 (`runs/r25-signoff-run.rst`):
   among them the ECO's SRAM retiming, its two split buffers on
   `net10887`, the Vt counts to the cell and the leakage to the nW.
 
+Closed by r26 (`runs/r26-clean-run.rst`):
+
+- **One clean `make signoff` at the signed-off commit:** r26 ran
+  `make signoff` as one command from a fresh clone of d8a7351 into an
+  empty build folder and ended with `SIGNOFF PASS` and every own check
+  passing, in 4 hours 10 minutes.
+- **Byte repeatability after detailed routing:** every database of r26,
+  from the synthesized netlist to the final database, and its DEF, netlist
+  and views are byte for byte r25's; its SPEF and GDS differ only in their
+  dates.
+
 Still open:
 
-- **One clean `make signoff` at the signed-off commit:** r25's stages
-  ran as one `make signoff` from a fresh clone of 6d80673, which was
-  stopped at its sign-off step; the views were then committed (bfc05c0,
-  which changes no input of any stage) and `make signoff` at bfc05c0 in
-  the same checkout ran the sign-off step alone. No single run from a
-  clean checkout of bfc05c0 has been made; it takes about 4 hours.
-- **Byte repeatability after detailed routing:** r24's databases were
-  lost with its machine, so r25 was compared with r24 by figures only.
-- **Release run:** `signoff run --release` has not run on r25, so release
-  1.1 (tag `v1.1`, r21) stays the released state and no tag names r25.
-- **ECO slew step:** it has run on the same routed database twice (r24,
-  r25), where it fixed one net; a net whose split pins stay over the bar
+- **ECO slew step:** it has run on the same routed database three times
+  (r24 to r26), where it fixed one net; a net whose split pins stay over the bar
   would be left to the ECO's last round.
-- **Clock insertion:** r24's and r25's latest register is 346.8 ps from
+- **Clock insertion:** r24's, r25's and r26's latest register is 346.8 ps from
   the pin (bar 350 ps) and register skew 66.6 ps, against r21's 331.3 ps
   and 51.2 ps. Traced on r25's final database (clock path of
   `u_solver.estimate_q[3][18]` at SS): the ECO's first round found the
@@ -148,9 +149,9 @@ Still open:
   the registers behind `_304268__leaf3`, the `estimate_q[3]` registers.
   The step adds a buffer's delay without taking it back elsewhere; r21's
   ECO log was lost with its machine, so whether it buffered the same
-  gates is not known. Not changed in this session.
-- **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23,
-  r24 and r25, within `check-clock`'s 10 ps but outside the ECO's aim of
+  gates is not known. The flow was not changed for it.
+- **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23
+  to r26, within `check-clock`'s 10 ps but outside the ECO's aim of
   5 ps.
 - **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
   accumulators, rest on random cycles and are not proved.
@@ -159,9 +160,10 @@ Still open:
   `u_demap.dm_valid` inverted as the enable of `held_pair_q`). The bars
   of 26 of 30 and 14 of 20 are met, and `tests/README.rst` gives for each
   the reason no input exposes it, without a proof from the tool.
-- **Non-leaf clock nets** other than the trunk carry up to 8.1 um of wire
-  below M6 at their pins and around the grid's via stacks, where the
-  specification routes them on M6 and M7.
+- **Non-leaf clock nets** other than the trunk carry up to 6.5 um of wire
+  below M6 in r26 (`clknet_3_2_0_clk_split6`; 8.1 um in r21), at their
+  pins and around the grid's via stacks, where the specification routes
+  them on M6 and M7.
 - **Incremental global routing** stopped twice with GRT-0229 in r14; global
   route repairs in one round with a fresh route instead, and the cause is
   not found.
@@ -210,12 +212,19 @@ minutes to the views, 79 minutes of sign-off run with the own checks
 beside it; stage times in `runs/r24-one-command.rst`). Its verdict failed
 only `rebuilt` (above).
 
-r25, the signed-off run, ran the same command from a fresh clone of
+r25 ran the same command from a fresh clone of
 6d80673 from 18:53:31 to its views at 21:50:18 UTC (2 hours 57 minutes),
 and the sign-off step at bfc05c0 from 22:21:35 to 23:56:09 (95 minutes,
 with a four-state run on the final netlist beside it at low priority):
 4 hours 31 minutes of run time, within the 6-hour target (stage times in
 `runs/r25-signoff-run.rst`).
+
+r26 ran the same command from a fresh clone of d8a7351 from 00:31:51 to
+04:41:35 UTC on 2026-12-23, without intervention: 4 hours 10 minutes, within the
+6-hour target (2 hours 51 minutes to the views, 79 minutes of sign-off run
+with the own checks beside it; stage times in `runs/r26-clean-run.rst`).
+A release run on r25's build shared the machine at low priority until
+detailed routing.
 
 ## CI
 
@@ -230,7 +239,7 @@ steps in 664 s (11.1 minutes; the flow through global placement 529 s, the
 sources' sign-off 366 s beside it, the early sign-off 131 s), within the
 requirements' 20 minutes. The machine ran r24's flow beside it. Earlier,
 894db47 passed in 727 s with 8 threads. The 1,436 s measured at
-01715ff ran the same steps on an earlier session's machine, on which r18's
+01715ff ran the same steps on an earlier machine, on which r18's
 synthesis of the same netlist took 9.6 minutes against 4.8 here.
 
 The design is one flat level, so the requirements' flat timing across a
@@ -262,7 +271,7 @@ platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `make gpl` | synthesis, floorplan, power grid, scan replacement, global placement and scan stitching into `build/mud/` |
 | `make place` | the same, then repair and detailed placement |
 | `make cts grt route eco leakage final views` | the back-end stages in order, each from the one before: clock tree, global route with repair, detailed route, routed ECO on extracted parasitics, leakage recovery, fill with the final database, DEF and GDS, and the hand-off views |
-| `make signoff` | one command from a clean checkout, at most 6 hours | r25: one command from a clean checkout of 6d80673 to the views, 2 h 57 min, then the sign-off step at bfc05c0 on the same build, 95 min; 4 h 31 min of run time. r24 ran as one command without intervention in 4 h 3 min and failed only `rebuilt` | 6d80673 and bfc05c0, r25; 24e5522, r24 |
+| `make signoff` | every stage from the sources to the views, then `signoff run signoff/mud.toml -j 14 --record` with `make -k own-checks` beside it |
 | `make own-checks` | `check-floorplan`, `check-clock` (skew, insertion delay, SRAM clock advance), `check-vt` (Vt mix and leakage at TT), `scan-shift` (every chain of the final netlist) and `xcheck` (four-state simulation of the synthesized netlist) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make -f ci.mk model-check check-cases` | model self-test, widths against floating-point descent, vectors up to date |
