@@ -73,7 +73,7 @@ another run. Runs are listed in `runs/README.rst`.
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | d8a7351, r26 sign-off run |
 | four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808; the same on r25's final netlist (byte for byte r26's), run once outside `make signoff` | d8a7351, r26 `make xcheck`; r25 for the final netlist |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | d8a7351, r26 sign-off run |
-| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 687 s with 4 threads and an empty HOME | 4fd6b7d, `.ci/run` |
+| CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 729 s with 4 threads and an empty HOME | 331f9a5, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | r26: one command from a fresh clone of d8a7351, without intervention, 4 hours 10 minutes (2 h 51 min to the views, 79 min of sign-off run with the own checks beside it) | d8a7351, r26 |
 
 ## Closed and open
@@ -231,9 +231,10 @@ detailed routing.
 CI (`.ci/run`) installs what it uses, runs the sources' sign-off (lock,
 design, bench, coverage, mutants) beside the flow through global
 placement, then the early sign-off on a legalized copy of that database and
-the floorplan and scan check side by side. From a fresh clone of 4fd6b7d,
+the floorplan and scan check side by side. From a fresh clone of 331f9a5,
 with an empty HOME, a bare environment but for `FLOW_HOME` and 4 threads,
-it passed all six steps in 687 s beside nothing else. From a fresh clone of 24e5522,
+it passed all six steps in 729 s beside nothing else; from 4fd6b7d, in the
+same way, in 687 s. From a fresh clone of 24e5522,
 with an empty HOME, a bare environment and 4 threads, it passed all six
 steps in 664 s (11.1 minutes; the flow through global placement 529 s, the
 sources' sign-off 366 s beside it, the early sign-off 131 s), within the
