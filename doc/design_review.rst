@@ -120,7 +120,7 @@ it.
      - The trunk's buffers are spaced along the diagonal, so the routed wire between two can be up to 1.4 times the spacing, with no rule for crossing an SRAM, and most non-leaf clock nets carry minimum width and spacing.
      - medium
      - Open. The trunk carries the ``clock_trunk`` rule (three times the width on M7, the minimum on M6, double spacing), the other non-leaf nets the tree builder's own rule.
-     - A probe of r21's ``final.odb``: the trunk's nets lie on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5; the other non-leaf clock nets carry up to 8.1 um a net below M6. Wire lengths against the buffers' spacing were not measured.
+     - A probe of r21's ``final.odb``: the trunk's nets lie on M6 and M7 but for 0.3 to 0.9 um a net of pin access on M3 to M5; the other non-leaf clock nets carry up to 8.1 um a net below M6. On r26's ``final.def``, ``scripts/clock_layers.py`` reads 0.17 to 0.77 um for the trunk and port nets and up to 6.5 um for the other 51. Wire lengths against the buffers' spacing were not measured.
    * - 21
      - The section does not say whether the SLVT clock cells count in the 28% SLVT limit or whether leakage recovery may swap them after the tree is closed.
      - low
