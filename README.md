@@ -73,6 +73,7 @@ another run. Runs are listed in `runs/README.rst`.
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | d8a7351, r26 sign-off run |
 | four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `noise_change` 4,022, `short_groups` 2,403, `reset` 808; the same on r25's final netlist (byte for byte r26's), run once outside `make signoff` | d8a7351, r26 `make xcheck`; r25 for the final netlist |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | d8a7351, r26 sign-off run |
+| release run | `signoff run --release` passes on the signed-off build | 30 passed, `record` 19 of 19 items against `runs/signoff.csv`; tag `v1.2` | d8a7351, r26 build, release run of 03:35 to 04:53 UTC |
 | CI | passes from a fresh clone, aims at 20 minutes | 6 of 6 steps, 729 s with 4 threads and an empty HOME | 331f9a5, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | r26: one command from a fresh clone of d8a7351, without intervention, 4 hours 10 minutes (2 h 51 min to the views, 79 min of sign-off run with the own checks beside it) | d8a7351, r26 |
 
@@ -133,6 +134,8 @@ Closed by r26 (`runs/r26-clean-run.rst`):
   from the synthesized netlist to the final database, and its DEF, netlist
   and views are byte for byte r25's; its SPEF and GDS differ only in their
   dates.
+- **Release run:** `signoff run --release` passed on r26's build (30
+  passed), so release 1.2 (tag `v1.2`) is r26's state.
 
 Still open:
 
@@ -153,8 +156,13 @@ Still open:
 - **Lane 2's residual SRAM** is clocked 9.8 ps after its target in r23
   to r26, within `check-clock`'s 10 ps but outside the ECO's aim of
   5 ps.
-- **RTL proof:** 2,624 of 18,328 registers' next states, in the lanes'
-  accumulators, rest on random cycles and are not proved.
+- **RTL proof:** 2,624 of 55,653 compare points, in the lanes'
+  accumulators, rest on 20,000 random cycles and are not proved.
+- **Hold margin for the top:** the least hold slack inside the block is
+  3.3 ps at FF, timed only with the constraints' `BUFx4` on `clk`. Another
+  driver at the top moves the tree's arrivals, and no run has timed the
+  block with one, so the top's flat timing must check it
+  (`doc/integration.rst`, section Clock).
 - **Mutants:** three survive (`g_lane[1].u_lane.command_antenna_q[2]`
   inverted, the reset value of `u_demap.level_valid_q` inverted, and
   `u_demap.dm_valid` inverted as the enable of `held_pair_q`). The bars
@@ -180,7 +188,10 @@ Still open:
   netlist's cycle counts, but that run is not part of `make signoff`. The port timing of
   the models and of sign-off were compared by port group, not path by
   path. Power and IR drop are estimates, the SRAM views being typical
-  only.
+  only. A release run on r25's build was stopped by its memory guard
+  during r26's detailed route and gave no verdict (`runs/r26-clean-run.rst`).
+  `scripts/clock_layers.py` would leave out, without a message, wire in
+  a form it does not parse (a `RECT` or a virtual segment).
 
 ## Run time of `make signoff`
 
