@@ -159,6 +159,9 @@ What this run does not show
 
 - The four-state check on the final netlist was not run on r26; r25's run
   on the same netlist bytes passed.
+- No run timed the block with a driver on ``clk`` other than the
+  constraints' ``BUFx4``; hold inside the block has 3.3 ps at FF.
+- The model and sign-off port timing were compared by port group only.
 - The clock insertion tail (346.8 ps, the ECO's clock-slew buffer
   ``clkbuf_eco_110866``) and lane 2's residual SRAM at 9.8 ps are r25's,
   unchanged; the flow was not changed for them.
