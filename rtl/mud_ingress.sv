@@ -36,9 +36,7 @@ module mud_ingress (
   output logic [127:0] cfg_mod,
 
   input  logic         group_release,
-  input  logic [2:0]   group_release_slot,
-  input  logic         term_release,
-  input  logic [2:0]   term_release_slot
+  input  logic [2:0]   group_release_slot
 );
 
   localparam int INPUT_DEPTH = 4;
@@ -169,7 +167,7 @@ module mud_ingress (
   logic [2:0]  state_next;
 
   logic [7:0]  slot_loaded;
-  logic [4:0]  slot_jobs [8];
+  logic [4:0]  slot_groups [8];
   logic [7:0]  slot_idle;
 
   logic        group_open;
@@ -199,7 +197,7 @@ module mud_ingress (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      slot_idle[s] = slot_jobs[s] == 5'd0;
+      slot_idle[s] = slot_groups[s] == 5'd0;
     end
   end
 
@@ -475,9 +473,8 @@ module mud_ingress (
   logic        job_push;
   logic [1:0]  job_push_kind;
   logic [2:0]  job_push_slot;
-  logic [7:0]  slot_increment;
+  logic [7:0]  slot_group_close;
   logic [7:0]  slot_group_release;
-  logic [7:0]  slot_term_release;
 
   // A configuration recomputes the terms only of a slot whose channel is
   // loaded: a slot without one has no Gram words in the terms memory, and
@@ -486,18 +483,20 @@ module mud_ingress (
   assign job_push = close_group | push_gram | push_config;
   assign job_push_kind = close_group ? KIND_GROUP : push_gram ? KIND_GRAM : KIND_CONFIG;
   assign job_push_slot = close_group ? group_slot : packet_slot;
-  assign slot_increment = job_push ? (8'd1 << job_push_slot) : 8'd0;
+  assign slot_group_close = close_group ? (8'd1 << group_slot) : 8'd0;
   assign slot_group_release = group_release ? (8'd1 << group_release_slot) : 8'd0;
-  assign slot_term_release = term_release ? (8'd1 << term_release_slot) : 8'd0;
 
+  // Channel and configuration headers wait only for the slot's groups. A
+  // term job of the slot that is still queued or running is superseded by
+  // the one that the new packet queues, and no group reads its results.
   always_ff @(posedge clk) begin
     if (unit_reset) begin
       for (int s = 0; s < 8; s++) begin
-        slot_jobs[s] <= '0;
+        slot_groups[s] <= '0;
       end
     end else begin
       for (int s = 0; s < 8; s++) begin
-        slot_jobs[s] <= slot_jobs[s] + {4'd0, slot_increment[s]} - {4'd0, slot_group_release[s]} - {4'd0, slot_term_release[s]};
+        slot_groups[s] <= slot_groups[s] + {4'd0, slot_group_close[s]} - {4'd0, slot_group_release[s]};
       end
     end
   end

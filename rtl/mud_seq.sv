@@ -59,7 +59,6 @@ module mud_seq (
 
   localparam logic [1:0] JOB_GROUP = 2'd0;
   localparam logic [1:0] JOB_GRAM = 2'd1;
-  localparam logic [1:0] JOB_CONFIG = 2'd2;
 
   localparam logic [1:0] RUN_IDLE = 2'd0;
   localparam logic [1:0] RUN_GROUP = 2'd1;
@@ -69,12 +68,28 @@ module mud_seq (
 
   // job taken from the queue
   logic          job_ready_q;
+  logic          take_group;
+  logic          take_term;
   logic          held_q;
-  logic [1:0]    held_kind_q;
   logic [2:0]    held_slot_q;
   logic [2:0]    held_buffer_q;
   logic [2:0]    held_count_q;
   logic [3:0]    held_symbol_q;
+
+  // term jobs waiting to start, at most one a slot
+  logic [2:0]    term_queue_q [8];
+  logic [2:0]    term_write_q;
+  logic [2:0]    term_read_q;
+  logic [3:0]    term_count_q;
+  logic [7:0]    term_waiting_q;
+  logic [7:0]    term_gram_q;
+  logic [7:0]    term_gram_next;
+  logic          term_merge;
+  logic          term_push;
+  logic          term_load;
+  logic          term_held_q;
+  logic [2:0]    term_held_slot_q;
+  logic          term_held_gram_q;
 
   // lane schedule
   logic [1:0]    run_q;
@@ -119,8 +134,10 @@ module mud_seq (
   logic          group_go;
   logic          gram_go;
   logic          config_go;
+  logic          term_go;
   logic          term_idle;
   logic          term_on_job;
+  logic          terms_ready;
   logic [1:0]    term_hold_q;
   logic          term_start_q;
   logic          term_kind_q;
@@ -180,24 +197,26 @@ module mud_seq (
     reset_q <= reset;
   end
 
-  // job queue head, taken into a holding register
+  // job queue head: a group into the holding register, a term job into the term queue
   always_ff @(posedge clk) begin
     if (reset_q) begin
       job_ready_q <= 1'b0;
       held_q <= 1'b0;
     end else begin
-      job_ready_q <= job_valid && !job_ready_q && !held_q;
-      if (job_ready_q) begin
+      job_ready_q <= job_valid && !job_ready_q && (job_kind != JOB_GROUP || !held_q);
+      if (take_group) begin
         held_q <= 1'b1;
-      end else if (group_go || gram_go || config_go) begin
+      end else if (group_go) begin
         held_q <= 1'b0;
       end
     end
   end
 
+  assign take_group = job_ready_q && job_kind == JOB_GROUP;
+  assign take_term = job_ready_q && job_kind != JOB_GROUP;
+
   always_ff @(posedge clk) begin
-    if (job_ready_q) begin
-      held_kind_q <= job_kind;
+    if (take_group) begin
       held_slot_q <= job_slot;
       held_buffer_q <= job_buffer;
       held_count_q <= job_count;
@@ -207,9 +226,71 @@ module mud_seq (
 
   assign job_ready = job_ready_q;
 
-  // the term unit raises term_busy within two cycles of term_start
+  // A term job of a slot that already has one waiting is merged into it,
+  // because the waiting job reads the noise field and the channel only once
+  // it starts. A Gram job covers a configuration job.
+  assign term_merge = term_waiting_q[job_slot] && !(term_go && term_held_slot_q == job_slot);
+  assign term_push = take_term && !term_merge;
+  assign term_load = !term_held_q && term_count_q != 4'd0;
+
+  always_comb begin
+    term_gram_next = term_gram_q;
+    if (take_term && job_kind == JOB_GRAM) begin
+      term_gram_next[job_slot] = 1'b1;
+    end else if (term_push) begin
+      term_gram_next[job_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      term_write_q <= 3'd0;
+      term_read_q <= 3'd0;
+      term_count_q <= 4'd0;
+      term_waiting_q <= 8'd0;
+      term_gram_q <= 8'd0;
+      term_held_q <= 1'b0;
+    end else begin
+      if (term_push) begin
+        term_write_q <= term_write_q + 3'd1;
+      end
+      if (term_load) begin
+        term_read_q <= term_read_q + 3'd1;
+      end
+      term_count_q <= term_count_q + {3'd0, term_push} - {3'd0, term_load};
+      for (int slot = 0; slot < 8; slot++) begin
+        if (term_push && job_slot == 3'(slot)) begin
+          term_waiting_q[slot] <= 1'b1;
+        end else if (term_go && term_held_slot_q == 3'(slot)) begin
+          term_waiting_q[slot] <= 1'b0;
+        end
+      end
+      term_gram_q <= term_gram_next;
+      if (term_load) begin
+        term_held_q <= 1'b1;
+      end else if (term_go) begin
+        term_held_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_push) begin
+      term_queue_q[term_write_q] <= job_slot;
+    end
+    if (term_load) begin
+      term_held_slot_q <= term_queue_q[term_read_q];
+      term_held_gram_q <= term_gram_next[term_queue_q[term_read_q]];
+    end else if (term_held_q && take_term && job_kind == JOB_GRAM && job_slot == term_held_slot_q) begin
+      term_held_gram_q <= 1'b1;
+    end
+  end
+
+  // the term unit raises term_busy within two cycles of term_start, and
+  // term_ready belongs to the job before until then
   assign term_idle = !term_busy && term_hold_q == 2'd0;
   assign term_on_job = (term_busy || term_hold_q != 2'd0) && term_slot_q == held_slot_q;
+  assign terms_ready = !term_waiting_q[held_slot_q] && (!term_on_job || (term_ready[0] && term_hold_q == 2'd0));
 
   // a new frame starts in the cycle after the last command of the one before
   always_comb begin
@@ -220,9 +301,11 @@ module mud_seq (
     endcase
   end
 
-  assign group_go = frame_end && held_q && held_kind_q == JOB_GROUP && loaded_q[group_half_q] && out_free && (!term_on_job || term_ready[0]);
-  assign gram_go = frame_end && held_q && held_kind_q == JOB_GRAM && term_idle;
-  assign config_go = held_q && held_kind_q == JOB_CONFIG && term_idle;
+  // a waiting Gram frame goes ahead of a group
+  assign gram_go = frame_end && term_held_q && term_held_gram_q && term_idle;
+  assign config_go = term_held_q && !term_held_gram_q && term_idle;
+  assign term_go = gram_go || config_go;
+  assign group_go = frame_end && held_q && loaded_q[group_half_q] && out_free && terms_ready && !gram_go;
 
   always_comb begin
     next_run = run_q;
@@ -244,7 +327,7 @@ module mud_seq (
         next_buffer = out_buffer_q;
       end else if (gram_go) begin
         next_run = RUN_GRAM;
-        next_slot = held_slot_q;
+        next_slot = term_held_slot_q;
       end else begin
         next_run = RUN_IDLE;
       end
@@ -345,10 +428,10 @@ module mud_seq (
       term_slot_q <= 3'd0;
       term_hold_q <= 2'd0;
     end else begin
-      term_start_q <= gram_go || config_go;
-      if (gram_go || config_go) begin
+      term_start_q <= term_go;
+      if (term_go) begin
         term_kind_q <= config_go;
-        term_slot_q <= held_slot_q;
+        term_slot_q <= term_held_slot_q;
         term_hold_q <= 2'd3;
       end else if (term_hold_q != 2'd0) begin
         term_hold_q <= term_hold_q - 2'd1;
@@ -509,8 +592,11 @@ module mud_seq (
   assign fill_data = fill_data_q;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (reset_q) !(held_q && held_kind_q == 2'd3))
+  assert property (@(posedge clk) disable iff (reset_q) !(job_ready_q && job_kind == 2'd3))
     else $error("seq: job of unknown kind");
+
+  assert property (@(posedge clk) disable iff (reset_q) !(term_push && term_count_q == 4'd8))
+    else $error("seq: term queue overflow");
 
   assert property (@(posedge clk) disable iff (reset_q)
     !group_go || (half_buffer_q[group_half_q] == held_buffer_q && half_count_q[group_half_q] == held_count_q))

@@ -6,8 +6,6 @@ module mud_terms (
   input  logic [2:0]   term_slot,
   output logic         term_busy,
   output logic [3:0]   term_ready,
-  output logic         term_release,
-  output logic [2:0]   term_release_slot,
   input  logic         gram_valid,
   input  logic [28:0]  gram_g11,
   input  logic [28:0]  gram_g22,
@@ -50,8 +48,6 @@ module mud_terms (
   logic [15:0]  noise_q;
   logic [15:0]  modulation_q;
   logic [3:0]   ready_q;
-  logic         release_q;
-  logic [2:0]   release_slot_q;
 
   // gram capture
   logic         capture_any_q;
@@ -606,10 +602,7 @@ module mud_terms (
       kind_q <= 1'b0;
       slot_q <= 3'd0;
       ready_q <= 4'd0;
-      release_q <= 1'b0;
-      release_slot_q <= 3'd0;
     end else begin
-      release_q <= 1'b0;
       case (state_q)
         IDLE: begin
           if (term_start) begin
@@ -723,8 +716,6 @@ module mud_terms (
         end
         RELEASE: begin
           busy_q <= 1'b0;
-          release_q <= 1'b1;
-          release_slot_q <= slot_q;
           state_q <= IDLE;
         end
         default: begin
@@ -743,7 +734,5 @@ module mud_terms (
 
   assign term_busy = busy_q;
   assign term_ready = ready_q;
-  assign term_release = release_q;
-  assign term_release_slot = release_slot_q;
 
 endmodule

@@ -56,8 +56,6 @@ module mud_top (
   logic [127:0] cfg_mod;
   logic         group_release;
   logic [2:0]   group_release_slot;
-  logic         term_release;
-  logic [2:0]   term_release_slot;
 
   // sequencer to datapath
   logic         pass_valid;
@@ -154,9 +152,7 @@ module mud_top (
     .cfg_noise          (cfg_noise),
     .cfg_mod            (cfg_mod),
     .group_release      (group_release),
-    .group_release_slot (group_release_slot),
-    .term_release       (term_release),
-    .term_release_slot  (term_release_slot)
+    .group_release_slot (group_release_slot)
   );
 
   mud_seq u_seq (
@@ -297,8 +293,6 @@ module mud_top (
     .term_slot         (term_slot),
     .term_busy         (term_busy),
     .term_ready        (term_ready),
-    .term_release      (term_release),
-    .term_release_slot (term_release_slot),
     .gram_valid        (gram_valid),
     .gram_g11          (gram_g11),
     .gram_g22          (gram_g22),
