@@ -29,6 +29,7 @@
     "seconds": 10,
     "plusargs": [
       "+case=workload +max_cycles_per_re=261",
+      "+case=burst +max_cycles_per_re=261",
       "+case=modulations",
       "+case=modulations +stall=1 +seed=1",
       "+case=reset",

@@ -162,6 +162,21 @@ def workload():
     return case
 
 
+def burst():
+    case = Case("burst", 109)
+    blocks = [case.block(15.0 + 10.0 * case.source.uniform()) for _ in range(12)]
+    for symbol in (4, 5):
+        for first in range(0, 12, 3):
+            batch = [(b, (12 * (symbol - 4) + b) % 8) for b in range(first, first + 3)]
+            for b, slot in batch:
+                case.load(slot, blocks[b]["columns"])
+                case.configure(slot, blocks[b]["noise"], blocks[b]["modulations"])
+            for b, slot in batch:
+                for start in range(0, 12, 4):
+                    case.group(slot, symbol, [b * 12 + start + k for k in range(4)], blocks[b])
+    return case
+
+
 def modulations():
     case = Case("modulations", 102)
     case.filled = True
@@ -493,7 +508,7 @@ def extremes():
     return case
 
 
-CASES = (workload, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes)
+CASES = (workload, burst, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes)
 
 
 def main():
