@@ -77,19 +77,16 @@ module mud_seq (
   logic [3:0]    held_symbol_q;
 
   // term jobs waiting to start, at most one a slot
-  logic [2:0]    term_queue_q [8];
-  logic [2:0]    term_write_q;
-  logic [2:0]    term_read_q;
-  logic [3:0]    term_count_q;
   logic [7:0]    term_waiting_q;
   logic [7:0]    term_gram_q;
-  logic [7:0]    term_gram_next;
+  logic [7:0]    term_older_q [8];
+  logic [7:0]    term_oldest;
   logic          term_merge;
-  logic          term_push;
-  logic          term_load;
-  logic          term_held_q;
-  logic [2:0]    term_held_slot_q;
-  logic          term_held_gram_q;
+  logic          term_take_q;
+  logic          term_next_valid_q;
+  logic [2:0]    term_next_slot_q;
+  logic          term_next_gram_q;
+  logic [2:0]    term_pick;
 
   // lane schedule
   logic [1:0]    run_q;
@@ -228,62 +225,72 @@ module mud_seq (
 
   // A term job of a slot that already has one waiting is merged into it,
   // because the waiting job reads the noise field and the channel only once
-  // it starts. A Gram job covers a configuration job.
-  assign term_merge = term_waiting_q[job_slot] && !(term_go && term_held_slot_q == job_slot);
-  assign term_push = take_term && !term_merge;
-  assign term_load = !term_held_q && term_count_q != 4'd0;
-
-  always_comb begin
-    term_gram_next = term_gram_q;
-    if (take_term && job_kind == JOB_GRAM) begin
-      term_gram_next[job_slot] = 1'b1;
-    end else if (term_push) begin
-      term_gram_next[job_slot] = 1'b0;
-    end
-  end
+  // it starts. A Gram job covers a configuration job, and the merged job
+  // takes the age of the newer one.
+  assign term_merge = term_waiting_q[job_slot] && !(term_go && term_next_slot_q == job_slot);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      term_write_q <= 3'd0;
-      term_read_q <= 3'd0;
-      term_count_q <= 4'd0;
       term_waiting_q <= 8'd0;
       term_gram_q <= 8'd0;
-      term_held_q <= 1'b0;
+      term_take_q <= 1'b0;
     end else begin
-      if (term_push) begin
-        term_write_q <= term_write_q + 3'd1;
-      end
-      if (term_load) begin
-        term_read_q <= term_read_q + 3'd1;
-      end
-      term_count_q <= term_count_q + {3'd0, term_push} - {3'd0, term_load};
+      term_take_q <= take_term;
       for (int slot = 0; slot < 8; slot++) begin
-        if (term_push && job_slot == 3'(slot)) begin
+        if (take_term && job_slot == 3'(slot)) begin
           term_waiting_q[slot] <= 1'b1;
-        end else if (term_go && term_held_slot_q == 3'(slot)) begin
+          term_gram_q[slot] <= job_kind == JOB_GRAM || (term_merge && term_gram_q[slot]);
+        end else if (term_go && term_next_slot_q == 3'(slot)) begin
           term_waiting_q[slot] <= 1'b0;
         end
-      end
-      term_gram_q <= term_gram_next;
-      if (term_load) begin
-        term_held_q <= 1'b1;
-      end else if (term_go) begin
-        term_held_q <= 1'b0;
       end
     end
   end
 
+  // term_older_q[i][j]: the job of slot i is older than that of slot j
   always_ff @(posedge clk) begin
-    if (term_push) begin
-      term_queue_q[term_write_q] <= job_slot;
+    if (take_term) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        term_older_q[slot][job_slot] <= term_waiting_q[slot] && job_slot != 3'(slot);
+      end
+      term_older_q[job_slot] <= 8'd0;
     end
-    if (term_load) begin
-      term_held_slot_q <= term_queue_q[term_read_q];
-      term_held_gram_q <= term_gram_next[term_queue_q[term_read_q]];
-    end else if (term_held_q && take_term && job_kind == JOB_GRAM && job_slot == term_held_slot_q) begin
-      term_held_gram_q <= 1'b1;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      term_oldest[slot] = term_waiting_q[slot];
+      for (int other = 0; other < 8; other++) begin
+        if (other != slot && term_waiting_q[other] && !term_older_q[slot][other]) begin
+          term_oldest[slot] = 1'b0;
+        end
+      end
     end
+    term_pick = 3'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (term_oldest[slot]) begin
+        term_pick = 3'(slot);
+      end
+    end
+    if (held_q && term_waiting_q[held_slot_q]) begin
+      term_pick = held_slot_q;
+    end
+  end
+
+  // The next job is chosen a cycle ahead. The job of the group that starts
+  // next goes first, then the oldest, and no job starts in the cycle after
+  // a take, whose merge the choice has not seen.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      term_next_valid_q <= 1'b0;
+    end else begin
+      term_next_valid_q <= term_waiting_q != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_next_slot_q <= term_pick;
+    term_next_gram_q <= term_gram_q[term_pick];
   end
 
   // the term unit raises term_busy within two cycles of term_start, and
@@ -302,8 +309,8 @@ module mud_seq (
   end
 
   // a waiting Gram frame goes ahead of a group
-  assign gram_go = frame_end && term_held_q && term_held_gram_q && term_idle;
-  assign config_go = term_held_q && !term_held_gram_q && term_idle;
+  assign gram_go = frame_end && term_next_valid_q && term_next_gram_q && term_idle && !term_take_q;
+  assign config_go = term_next_valid_q && !term_next_gram_q && term_idle && !term_take_q;
   assign term_go = gram_go || config_go;
   assign group_go = frame_end && held_q && loaded_q[group_half_q] && out_free && terms_ready && !gram_go;
 
@@ -327,7 +334,7 @@ module mud_seq (
         next_buffer = out_buffer_q;
       end else if (gram_go) begin
         next_run = RUN_GRAM;
-        next_slot = term_held_slot_q;
+        next_slot = term_next_slot_q;
       end else begin
         next_run = RUN_IDLE;
       end
@@ -431,7 +438,7 @@ module mud_seq (
       term_start_q <= term_go;
       if (term_go) begin
         term_kind_q <= config_go;
-        term_slot_q <= term_held_slot_q;
+        term_slot_q <= term_next_slot_q;
         term_hold_q <= 2'd3;
       end else if (term_hold_q != 2'd0) begin
         term_hold_q <= term_hold_q - 2'd1;
@@ -595,8 +602,8 @@ module mud_seq (
   assert property (@(posedge clk) disable iff (reset_q) !(job_ready_q && job_kind == 2'd3))
     else $error("seq: job of unknown kind");
 
-  assert property (@(posedge clk) disable iff (reset_q) !(term_push && term_count_q == 4'd8))
-    else $error("seq: term queue overflow");
+  assert property (@(posedge clk) disable iff (reset_q) !term_go || term_waiting_q[term_next_slot_q])
+    else $error("seq: term job started for slot %0d with none waiting", term_next_slot_q);
 
   assert property (@(posedge clk) disable iff (reset_q)
     !group_go || (half_buffer_q[group_half_q] == held_buffer_q && half_count_q[group_half_q] == held_count_q))
