@@ -162,19 +162,35 @@ def workload():
     return case
 
 
-def burst():
-    case = Case("burst", 109)
+# workload loads in batches of three
+def batches(name, seed, headers):
+    case = Case(name, seed)
     blocks = [case.block(15.0 + 10.0 * case.source.uniform()) for _ in range(12)]
     for symbol in (4, 5):
         for first in range(0, 12, 3):
             batch = [(b, (12 * (symbol - 4) + b) % 8) for b in range(first, first + 3)]
-            for b, slot in batch:
-                case.load(slot, blocks[b]["columns"])
-                case.configure(slot, blocks[b]["noise"], blocks[b]["modulations"])
+            headers(case, [(slot, blocks[b]) for b, slot in batch])
             for b, slot in batch:
                 for start in range(0, 12, 4):
                     case.group(slot, symbol, [b * 12 + start + k for k in range(4)], blocks[b])
     return case
+
+
+def burst():
+    def headers(case, batch):
+        for slot, block in batch:
+            case.load(slot, block["columns"])
+            case.configure(slot, block["noise"], block["modulations"])
+    return batches("burst", 109, headers)
+
+
+def config_first():
+    def headers(case, batch):
+        for slot, block in batch:
+            case.configure(slot, block["noise"], block["modulations"])
+        for slot, block in batch:
+            case.load(slot, block["columns"])
+    return batches("config_first", 110, headers)
 
 
 def modulations():
@@ -508,7 +524,7 @@ def extremes():
     return case
 
 
-CASES = (workload, burst, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes)
+CASES = (workload, burst, config_first, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes)
 
 
 def main():

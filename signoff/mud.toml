@@ -46,6 +46,12 @@ workload = "case=workload,max_cycles_per_re=261"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
+# throughput run past the twelve in design.json
+[[extra_bench]]
+top = "mud_tb"
+files = ["tb/mud_tb.sv"]
+plusargs = ["+case=config_first +max_cycles_per_re=261"]
+
 # the reset synchronizer's first stage; test mode bypasses it with the raw rst_n
 [[crossing]]
 scheme = "reset"
