@@ -9,6 +9,11 @@ testbench run or flow run that covers it. Findings 8 to 11 come from a
 second review of the plan. Findings 12 to 21 come from a review of the
 specification's sections on clock gating and the clock tree as built for
 run r14, by a reviewer who had only the requirements and those sections.
+Findings 22 to 28 come from a review of the term queue, which took Gram and
+configuration jobs out of the groups' job order, against the
+specification's sections Throughput, Gram frame and Units and the interface
+specification, by a reviewer who had only the requirements and those
+documents.
 Where a finding is still open, the last column says which run will settle
 it.
 
@@ -126,3 +131,38 @@ it.
      - low
      - Fixed in the specification: leakage recovery leaves the clock cells SLVT (``flow/leakage.tcl`` skips the clock network), and they count in the Vt mix.
      - r21's ``leakage_after.rpt`` and ``make check-vt``: SLVT 11.55% with the clock cells counted.
+   * - 22
+     - Three blocks in time order, sent as the configurations of slots a, b and c, then their channel packets, then their groups. The configuration job of a runs at once, so the Gram job of a queues behind those of b and c, which merged into the older configuration jobs and kept their places. The lanes wait for the Gram job of a, and over the workload's loads the figure rises above 261 (261.74 on that queue).
+     - high
+     - The next term job is chosen by age, a merged job taking the age of the later one, and the job of the slot of the group that starts next goes first (RTL 8151484).
+     - Extra bench run ``case=config_first``: this order over the workload's loads, 253.18 cycles a subcarrier-symbol, against 261.74 on the in-order queue.
+   * - 23
+     - A group that cannot start (output buffer full) holds the job queue, and configuration packets of other slots, now taken without waiting, add jobs behind it until the queue is full. The documents gave no outcome for this.
+     - medium
+     - No change to the design. The interface's Outcomes table gives the full job queue: the packet that adds a job waits after its last beat until the group starts.
+     - Not run. The bench has no case that fills the job queue.
+   * - 24
+     - A second configuration of one slot starts a job while ``term_ready`` still shows the first job's pair 0, and a waiting group of the slot could start on the first job's terms.
+     - medium
+     - The sequencer ignores ``term_ready`` in the three cycles from ``term_start``, and the specification's Pass control says so.
+     - The RTL assertion that no term of a slot is read while its job has not stored it, which every bench run carries. No case was built for this order.
+   * - 25
+     - The 64-cycle cost of a Gram frame holds only if the first group of the slot can follow its frame, and the documents did not say when ``term_ready[0]`` rises after a Gram job starts.
+     - medium
+     - The specification's Gram frame section gives it, at most 60 cycles after ``term_start``, within the frame, with the lengths of both jobs.
+     - Bench runs ``case=workload`` and ``case=burst``: 253.18 cycles a subcarrier-symbol, the 3,040 cycles a block and symbol of the budget.
+   * - 26
+     - The order in which waiting term jobs start could be read two ways, and a configuration that passes a waiting Gram job makes it miss a frame end.
+     - low
+     - The specification states the choice: the waiting job of the slot of the next group, or else the oldest.
+     - Bench runs ``case=burst`` and ``case=config_first``.
+   * - 27
+     - "Every arrival order" does not hold for a channel or configuration packet of a slot that still has groups running, which waits for their last LLR.
+     - low
+     - The Throughput section limits the claim to packets of slots without running groups.
+     - No run measures the cost of such a wait.
+   * - 28
+     - The Throughput section subtracted 128 multiplies for the last update, where it is 64, and 2,048 less 128 does not give 992 cycles a group.
+     - low
+     - Corrected to 64: 1,984 multiplies at 8 a cycle, 248 cycles a subcarrier-symbol.
+     - None needed.

@@ -123,6 +123,17 @@ order in which their symbol packets arrived.
    [63:48]   tag of the symbol packet
    ========  ==============================================================
 
+With ``m_axis_tready`` high, a group's first LLR beat leaves 1,028 cycles
+after the group starts, and its other beats follow in the next cycles. A
+group starts at the next frame end once the group ahead of it has run, any
+Gram frame that goes ahead of it has run (64 cycles), its residual half is
+loaded from its symbol buffer, its slot has no Gram or configuration job
+waiting and the reciprocal of pair 0 of its slot is stored, and an output
+buffer is free. A group that finds the lanes idle and the terms of its slot
+stored starts 44 cycles after the last beat of its fourth symbol packet, or
+of the one with the close flag, is taken. The lengths of Gram and
+configuration jobs are given in the specification (section Gram frame).
+
 An LLR is the max-log value of equation 5 of the reference divided by 8,
 rounded and saturated to -31 to 31. Its bit order is that of 3GPP TS 38.211,
 section 5.1, and a positive value means that the bit is more likely 1. The
@@ -162,20 +173,28 @@ order. The cases where requests meet on one slot or resource are these.
    case                                        outcome
    ==========================================  =====================================================
    channel or configuration packet for a slot  the packet waits at its header until every earlier
-   still used by an earlier group or job       group of the slot has its last LLR in the output
-                                               buffer and every earlier Gram or configuration job
-                                               of the slot is finished; ``s_axis_tready`` falls
-                                               within five beats of the header
-   configuration after a channel packet        the demapper factors and reciprocals are recomputed
-                                               from the stored Gram entries; later groups use them
+   still used by an earlier group              group of the slot has its last LLR in the output
+                                               buffer; ``s_axis_tready`` falls once the header and
+                                               at most four more beats are taken
+   channel or configuration packet for a slot  taken without waiting; later groups of the slot use
+   with a Gram or configuration job queued     the terms of the newest channel and configuration
+   or running
+   configuration after a channel packet        later groups of the slot use the new noise field and
+                                               modulations, and the input does not wait
    configuration of a slot that is not loaded  the noise field and modulations are stored, and
                                                nothing is computed until a whole channel packet
                                                of the slot arrives
-   groups of different slots                   processed in arrival order; a Gram frame or
-                                               configuration of another slot may run between them
+   groups of different slots                   processed in arrival order; a Gram frame of another
+                                               slot may run between them, and a Gram or
+                                               configuration job that waits for the term unit does
+                                               not hold them up
    eight symbol buffers in use                 a symbol packet that opens a group waits at its
                                                header until a buffer is free; ``s_axis_tready``
-                                               falls within five beats of the header
+                                               falls once the header and at most four more beats
+                                               are taken
+   job queue full: 16 groups and Gram or       the packet that adds a job waits after its last
+   configuration jobs, the later ones behind   beat until the group starts; ``s_axis_tready`` falls
+   a group that cannot start                   once at most four more beats are taken
    output buffer full                          the next group does not start; no group stalls once
                                                started
    ``m_axis_tready`` low                       output waits; input continues until the symbol
@@ -184,6 +203,15 @@ order. The cases where requests meet on one slot or resource are these.
    loaded
    malformed packet                            dropped whole, ``packet_error`` set
    ==========================================  =====================================================
+
+``packet_error`` rises at most 68 cycles after the beat that shows the
+drop is taken, once every packet ahead of it has been taken and none of
+them waits. A channel or configuration header that waits (see above) is
+judged only when its wait ends, even when the packet is then dropped, and
+the beats behind it after that. The parser takes one beat a cycle, but a
+channel word waits while the lanes read their channel SRAMs (at most 8
+cycles) and a symbol word while the sequencer loads a residual half (at
+most 32 cycles a load).
 
 A packet is malformed when its type is 0, when ``s_axis_tlast`` comes before
 or after its last beat, or when a configuration packet carries modulation

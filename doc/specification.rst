@@ -24,7 +24,7 @@ Throughput
 
 A pair step needs 64 complex multiplies for the inner product and 64 for
 the residual update. A subcarrier-symbol therefore needs 16 x 128 = 2,048,
-less the 128 of the last update, which is never needed. Four lanes of two
+less the 64 of the last update, which is never needed. Four lanes of two
 complex multipliers give 8 a cycle, so a group of four subcarrier-symbols
 takes 992 cycles, or 248 cycles each.
 
@@ -36,12 +36,26 @@ cycles, which allows 289 cycles each. The worst arrival order is time
 order, in which 12 resource blocks rotate through 8 channel slots and every
 block's channel is loaded and its Gram frame run once a symbol. One block
 and symbol is then three groups and one Gram frame, 3 x 992 + 64 = 3,040
-cycles for 12 subcarrier-symbols, or 253.3 cycles each. A configuration
-packet costs no lane time, because its terms are computed while groups run.
-The sustained figure of the testbench's workload (``FIGURE cycles_per_re``)
-must not exceed 261, which is the planned 256 plus 2%. It is counted from
-the last output beat of the first group to the last output beat of the
-stream, divided by the subcarrier-symbols output in between.
+cycles for 12 subcarrier-symbols, or 253.3 cycles each.
+
+The order of the blocks' channel, configuration and symbol packets does
+not change this figure, as long as no channel or configuration packet is
+sent for a slot whose groups have not yet given their last LLR, since such
+a packet waits (interface specification, Outcomes). Gram and configuration
+jobs wait in a term queue of their own, so a job that waits for the term
+unit never holds up a group of another slot. A Gram frame costs the lanes
+64 cycles and a configuration costs them none, because its terms are
+computed while groups run. A Gram job keeps the term unit busy for at most
+about 700 cycles and a configuration job for at most about 680 (section
+Gram frame), well within the 3,040 cycles of a block and symbol.
+
+The sustained figure (``FIGURE cycles_per_re``) must not exceed 261, which
+is the planned 256 plus 2%, both in the testbench's workload and in the
+same loads sent with each configuration after its channel packet and with
+the channel and configuration packets of three blocks sent together ahead
+of their symbol packets. It is counted from the last output beat of the
+first group to the last output beat of the stream, divided by the
+subcarrier-symbols output in between.
 
 LANES = 4 is the only size built. Two lanes would need 496 cycles a
 subcarrier-symbol, and three do not divide 32 antennas.
@@ -134,9 +148,45 @@ configuration packet for a slot that is not loaded only stores the noise
 field and modulations, since the slot has no Gram entries yet; the Gram
 frame of its next channel packet uses them.
 
-A group of a slot whose terms are being computed starts only once the
-reciprocal of pair 0 is stored. The term unit finishes each later pair's
-reciprocal before that pair's first step.
+Gram and configuration jobs wait in the sequencer's term queue, and the
+term unit runs one at a time. A slot has at most one waiting job. A later
+job of the same slot is merged into it, because the waiting job reads the
+noise field, the modulations and the channel words only when it starts. A
+Gram job then takes the place of a configuration job, and the merged job
+takes the age of the later one. The next job is the waiting job of the
+slot of the group that starts next, or else the oldest waiting job. A
+configuration job starts as soon as the term unit is idle. A Gram job
+starts at the next frame end at which the term unit is idle, or at once
+when the lanes are idle, and goes ahead of any group that waits there.
+
+A group of a slot with a waiting job does not start. A group of a slot whose
+terms are being computed starts only once the reciprocal of pair 0 is
+stored. The term unit finishes each later pair's reciprocal before that
+pair's first step.
+
+The length of a job depends on its data, because a divide whose quotient
+saturates ends after one cycle, and on the solver's term reads, which take
+the terms SRAM first and stall the term unit for up to four cycles each.
+
+.. table:: Term unit jobs, from ``term_start`` to the fall of ``term_busy``
+
+   =============  =====================  ======================================================
+   job            cycles                 ``term_ready[0]`` after ``term_start``
+   =============  =====================  ======================================================
+   Gram           308 to 644, and up to  at most 60 cycles, so within the Gram frame
+                  56 more in stalls
+   configuration  298 to 626, and up to  41 cycles, and up to four more for each term read
+                  48 more in stalls      that meets it
+   =============  =====================  ======================================================
+
+The lower figures hold when every divide ends early, the upper ones when
+none does. The testbench's cases gave 438 to 644 cycles for a Gram job and
+498 to 633 for a configuration job.
+
+The ingress holds a channel or configuration header only while its slot
+has groups that have not yet given their last LLR. A job of the slot that is
+running when such a packet is taken is followed by the job that the packet
+queues, and no group uses the results of the first.
 
 Numbers
 -------
@@ -375,7 +425,8 @@ Units
    ``mud_top``            ports, unit instances, reset distribution
    ``mud_ingress``        AXI4-Stream slave, packet parsing, symbol buffers, channel writes,
                           slot configuration, job queue, back-pressure
-   ``mud_seq``            job admission, residual loading, pass and Gram frame schedule
+   ``mud_seq``            group admission, term queue, residual loading, pass and Gram frame
+                          schedule
    ``mud_lane``           channel and residual SRAMs, channel word buffer, two complex
                           multipliers, accumulation, residual update
    ``mud_reduce``         four-lane sums at full width
@@ -424,8 +475,6 @@ synchronized reset from ``mud_top`` and registers it once more.
    ``cfg_mod``               128    ing   modulation of slot ``i`` user ``u`` at ``[16i+2u+1:16i+2u]``
    ``group_release``         1      egr   a group's last LLR is in the output buffer
    ``group_release_slot``    3      egr   its slot
-   ``term_release``          1      term  a Gram or configuration job is finished
-   ``term_release_slot``     3      term  its slot
    ========================  =====  ====  ==========================================================
 
 .. table:: Sequencer, term unit, solver, demapper and egress
@@ -551,7 +600,9 @@ fill and update writes never meet. It fills a half only while no group
 reads it, and it starts a group only after the last fill word of its half.
 
 The sequencer treats the term unit as busy in the three cycles from
-``term_start`` on, so ``term_busy`` must rise within that time. While the
+``term_start`` on, so ``term_busy`` must rise within that time. It ignores
+``term_ready`` in those cycles, because ``term_ready`` still belongs to the
+job before until ``term_busy`` rises. While the
 term unit works on the slot of a step, ``term_ready[t]`` must be set by
 cycle ``S`` of the first-iteration step of pair ``t``. The demapper factors
 must be stored, and the job finished, when the terms of step 12 are read at
