@@ -160,7 +160,7 @@ it.
      - "Every arrival order" does not hold for a channel or configuration packet of a slot that still has groups running, which waits for their last LLR.
      - low
      - The Throughput section limits the claim to packets of slots without running groups.
-     - No run measures the cost of such a wait.
+     - ``scripts/arrival_orders.py`` with the bench of 8151484: with the headers of eight blocks sent together, every slot is sent again while the groups of the batch before still run, and the figure is 254.32 to 261.30 cycles a subcarrier-symbol; with three or six blocks it is 252.96 to 253.18.
    * - 28
      - The Throughput section subtracted 128 multiplies for the last update, where it is 64, and 2,048 less 128 does not give 992 cycles a group.
      - low
