@@ -797,11 +797,11 @@ behind it, where most pins of its nets lie, and the long wire
 lies on the path with less slack. Legalization then places each moved
 register beside its driver.
 
-As built in run r20 (``runs/r20-closing-run.rst``), with the netlist of
-163,619 cells and 17,975 flops: utilization 55.0% at the floorplan, 56% after
-placement (27,754 um2), 58% after the tree and its repair and 59% after
-global route, the macros at the places above (``make check-floorplan``
-passes), and the grid as in the table.
+As built in run r27 (``runs/r27-term-queue.rst``), with the netlist of
+166,859 cells and 18,040 flops: utilization 55.64% at the floorplan, 0.64
+points above the band, and 59% after global route, the macros at the
+places above (every other check of ``make check-floorplan`` passes), and
+the grid as in the table.
 
 The chains are stitched after the registers have been moved. The flops are
 sorted by x and cut into 20 vertical strips of equal count, to within one

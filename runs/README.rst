@@ -37,6 +37,7 @@ reached. Records of the runs that decided something are beside this file.
    r24  24e5522  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r24-one-command``
    r25  bfc05c0  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r25-signoff-run``
    r26  d8a7351  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r26-clean-run``
+   r27  814e0cf  sign-off run     +3.76     0         +3.5  0         0       23,801      ``r27-term-queue``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -146,3 +147,9 @@ Run r02 is placement without setup repair, and r03 the same with it. Runs
 r04 to r06 are trials of the back end on r03's database; r06 starts from
 r04's tree. The layout picture ``layout.png`` is drawn by
 ``scripts/layout_png.py`` (``make picture``) from ``build/mud/final.def``.
+
+Run r27 is ``make final views`` from a fresh clone of 8151484, which adds
+the term queue, and ``make signoff`` at 814e0cf with its views committed.
+Its sign-off run gives ``SIGNOFF PASS``, and two own checks fail: the
+utilization at the floorplan and the clock tree's insertion delay and
+register skew. Its area is sign-off's standard cell area.
