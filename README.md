@@ -222,7 +222,7 @@ platform is taken from `$FLOW_HOME/platforms/asap7`.
 | `make -f ci.mk model-check check-cases` | model self-test, widths against floating-point descent, vectors up to date |
 | `make -f ci.mk ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `python3 scripts/arrival_orders.py --bench BINARY` | writes the throughput probe's arrival orders under `build/orders` and runs a bench binary on each |
-| `python3 scripts/port_timing.py --mean-ss 303.0 --mean-ff 217.3` | port timing and clock figures of the integration notes, from the committed Liberty models |
+| `python3 scripts/port_timing.py --mean-ss 310.7 --mean-ff 224.5` | port timing and clock figures of the integration notes, from the committed Liberty models |
 | `bash .ci/run` | what CI runs |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (or by
