@@ -76,7 +76,7 @@ names another run. Runs are listed in `runs/README.rst`.
 | four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `reset` 808, `noise_change` 4,022, `short_groups` 2,403; not run on r27's final netlist | 8151484, r27 `make xcheck` |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 814e0cf, r27 sign-off run |
 | release run | `signoff run --release` passes on the signed-off build | not run on r27, whose own checks fail; release 1.2 (r26) passed it, 30 passed | r26 |
-| CI | passes from a fresh clone, aims at 20 minutes | CI_RESULT | CI_COMMIT, `.ci/run` |
+| CI | passes from a fresh clone, aims at 20 minutes | **fails**: 5 of 6 steps pass in 554 s with 4 threads and an empty HOME; the floorplan and scan step fails on the utilization (55.64%) | d259303, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | r27 in two parts, 2 hours to the views and 61 minutes of sign-off; the last one-command run is r26's (4 hours 10 minutes) | 8151484 and 814e0cf, r27 |
 
 ## Closed and open
@@ -175,7 +175,12 @@ r24 to r26 are recorded in `runs/`.
 CI (`.ci/run`) installs what it uses, runs the sources' sign-off (lock,
 design, bench, coverage, mutants) beside the flow through global
 placement, then the early sign-off on a legalized copy of that database and
-the floorplan and scan check side by side. From a fresh clone of 331f9a5,
+the floorplan and scan check side by side. From a fresh clone of d259303
+(r27's RTL), with an empty HOME, a bare environment but for `FLOW_HOME` and
+4 threads, five of its six steps passed and the floorplan and scan step
+failed on the utilization at the floorplan, 55.64% against 53% within 2
+points, in 554 s in all; its other checks passed. From a fresh clone of
+331f9a5 (r26's RTL),
 with an empty HOME, a bare environment but for `FLOW_HOME` and 4 threads,
 it passed all six steps in 729 s beside nothing else; from 4fd6b7d, in the
 same way, in 687 s. From a fresh clone of 24e5522,
