@@ -202,7 +202,10 @@ Own checks
   (estimates).
 - ``scan-shift``: all 20 chains shift, 966 cycles.
 - ``xcheck``: all four cases pass on the synthesized netlist, in 5,843,
-  808, 4,022 and 2,403 cycles.
+  808, 4,022 and 2,403 cycles. Run afterwards on r27's final netlist
+  (``make xcheck NETLIST=build/mud/final.v`` for ``short_groups``, and its
+  compiled simulation for the other three cases, one to a process), they
+  pass with the same cycle counts.
 
 The layout picture ``runs/layout.png`` is drawn from r27's ``final.def``.
 ``python3 scripts/clock_layers.py build/mud/final.def`` reads 0.46 to

@@ -73,7 +73,7 @@ names another run. Runs are listed in `runs/README.rst`.
 | static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | 814e0cf, r27 sign-off run |
 | routing | no overflow, no violation | global route 0 overflow; detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 violations, 0 of 179,862 signal nets open, no short), 996,691 um of signal wire and 1,876,707 vias | 8151484, r27 (route and ECO) and sign-off run |
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | 814e0cf, r27 sign-off run |
-| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `reset` 808, `noise_change` 4,022, `short_groups` 2,403; not run on r27's final netlist | 8151484, r27 `make xcheck` |
+| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `reset` 808, `noise_change` 4,022, `short_groups` 2,403; the same on r27's final netlist, run outside `make signoff` (`make xcheck NETLIST=build/mud/final.v` and its simulation, one case to a process) | 8151484, r27 `make xcheck` |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 814e0cf, r27 sign-off run |
 | release run | `signoff run --release` passes on the signed-off build | not run on r27, whose own checks fail; release 1.2 (r26) passed it, 30 passed | r26 |
 | CI | passes from a fresh clone, aims at 20 minutes | **fails**: 5 of 6 steps pass in 554 s with 4 threads and an empty HOME; the floorplan and scan step fails on the utilization (55.64%) | d259303, `.ci/run` |
@@ -147,8 +147,7 @@ Open:
 - **The packed-array rename** of the lanes' two-element registers stands in
   the final stage, not in synthesis.
 - **Not run or only partly run:** Sign-off's DRC judges 107 of the die's
-  532 windows, as configured. The four-state check ran on the synthesized
-  netlist only. The port timing of the models and of sign-off were
+  532 windows, as configured. The port timing of the models and of sign-off were
   compared by port group, not path by path. Power and IR drop are
   estimates, the SRAM views being typical only. No release run was made on
   r27. `scripts/clock_layers.py` would leave out, without a message, wire
