@@ -150,6 +150,9 @@ r04's tree. The layout picture ``layout.png`` is drawn by
 
 Run r27 is ``make final views`` from a fresh clone of 8151484, which adds
 the term queue, and ``make signoff`` at 814e0cf with its views committed.
+A first attempt from 7110a01 was stopped in its placement stage after 14
+minutes, once the review of the term queue had found its fault, and has no
+row: its build was removed and it gave no figures.
 Its sign-off run gives ``SIGNOFF PASS``, and two own checks fail: the
 utilization at the floorplan and the clock tree's insertion delay and
 register skew. Its area is sign-off's standard cell area.

@@ -259,6 +259,17 @@ the sign-off run that did not fit the time left.
 What this run does not show
 ---------------------------
 
+- The interface's LLR latency (1,028 and 44 cycles), the term unit's job
+  lengths and ``term_ready[0]`` (60 and 41 cycles) and the measured
+  ``packet_error`` delays come from an instrumented copy of the bench on
+  8151484, run in a scratch folder over the bench's cases and not
+  committed; the 68-cycle bound of ``packet_error`` and the job-length
+  bounds were read from the RTL.
+- Byte repeatability was not checked: no earlier build of the same
+  sources was on the machine.
+- No release run was made, since two own checks fail.
+- Sign-off's DRC judged 107 of the die's 532 windows, as configured.
+
 - Findings 23 (a full job queue) and 24 (``term_ready`` in the three cycles
   after ``term_start``) have no case of their own in the bench.
 - The job lengths and ``packet_error`` bounds in the documents rest on

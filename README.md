@@ -83,24 +83,36 @@ names another run. Runs are listed in `runs/README.rst`.
 
 Closed by r27 (`runs/r27-term-queue.rst`):
 
-- **Throughput in every arrival order:** Gram and configuration jobs wait
+- **Throughput across arrival orders:** Gram and configuration jobs wait
   in a term queue of their own (7110a01, chosen by age and by the next
   group's slot since 8151484), and a channel or configuration header waits
-  only for its slot's groups. The bench's `case=burst` went from 318.33 to
-  253.18 cycles a subcarrier-symbol and the extra bench `case=config_first`
-  from 288.67 to 253.18; two channel packets between groups cost 1,056
-  cycles a group, down from 1,609.4.
+  only for its slot's groups. The bench's `case=burst` went from 318.33
+  (bench of a7654b8) to 253.18 cycles a subcarrier-symbol (r27 sign-off
+  run at 814e0cf) and the extra bench `case=config_first` from 288.67 to
+  253.18 (bench of a7654b8, and r27's coverage run). With
+  `scripts/arrival_orders.py` on the benches of a7654b8 and 8151484, two
+  channel packets between groups cost 1,056.0 cycles a group, down from
+  1,609.4, and the headers of 1 to 6 blocks sent together give 252.96 to
+  253.18. Eight blocks' headers together still reach 254.32 to 261.30,
+  because their headers wait for slots in use (listed below).
 - **Interface timings:** the interface specification gives when
   `s_axis_tready` falls behind a waiting header (the header and at most
   four more beats), when `packet_error` rises (at most 68 cycles after the
   beat that shows the drop, once the packets ahead are taken) and the LLR
-  latency (1,028 cycles from a group's start); the specification gives the
-  lengths of the term unit's jobs.
+  latency (1,028 cycles from a group's start, 44 from the last beat to the
+  start when the lanes are idle); the specification gives the lengths of
+  the term unit's jobs and when `term_ready[0]` rises (60 cycles after
+  `term_start` for a Gram job, 41 for a configuration job). These figures
+  were measured on 8151484 with an instrumented copy of the bench, in a
+  scratch folder and not committed, over the bench's cases, and the bounds
+  were read from the RTL.
 
 Closed before and met again in r27, with r27's figures above: the RTL
 proof, setup, hold and electrical in both modes at every corner, clock
 slew, the SRAM clock advance, the M8 and M9 power grid, the Vt mix, the
-four-state check, the views, and repeatable stages (r22 to r26).
+four-state check and the views. Byte repeatability of the stages (r22 to
+r26) was not checked again in r27, which had no earlier build of the same
+sources to compare with.
 
 Open:
 
@@ -128,6 +140,10 @@ Open:
   `u_demap.dm_valid` inverted as the enable of `held_pair_q`). The bars
   of 26 of 30 and 14 of 20 are met, and `tests/README.rst` gives for each
   the reason no input exposes it, without a proof from the tool.
+- **First attempt of r27:** `make final views` from a fresh clone of
+  7110a01 ran from 21:50 to 22:04 UTC and was stopped in its placement
+  stage when the review found the in-order term queue's fault; its build
+  was removed and it gave no figures.
 - **Term queue cases without a bench run:** a full job queue behind a
   group that cannot start (design review finding 23) and a second
   configuration of a slot while its first job runs (finding 24) have no
