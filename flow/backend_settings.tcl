@@ -84,6 +84,7 @@ set eco_electrical_margin 15
 set eco_setup_margin 3
 set eco_hold_margin 3
 set eco_clock_slew 55
+set eco_clock_span 20
 # Input pins still over the slew limit after the ECO's repair_design get a
 # buffer for each cluster of them within this span (width plus height, um),
 # as the leaf stage clusters registers.

@@ -84,6 +84,26 @@ global_route -start_incremental
 # each pin over $eco_clock_slew ps at SS, with the other such pins of its
 # net, gets a buffer of its own at their centre, placed below. It adds the
 # buffer's delay to those registers, which the repair below sees.
+# Pins of a net in order of x, a cluster closed where the next pin would
+# take its width plus height over the span. Each item starts with x and y.
+proc span_clusters {items span} {
+    set clusters {}
+    set cluster {}
+    foreach item [lsort -real -index 0 $items] {
+        set trial [concat $cluster [list $item]]
+        set xs [lmap entry $trial {lindex $entry 0}]
+        set ys [lmap entry $trial {lindex $entry 1}]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $cluster] && $extent > $span} {
+            lappend clusters $cluster
+            set trial [list $item]
+        }
+        set cluster $trial
+    }
+    lappend clusters $cluster
+    return $clusters
+}
+
 set groups [dict create]
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm CLK]
@@ -96,23 +116,59 @@ foreach inst [$block getInsts] {
         puts [format "eco: %s CLK %.1f ps at SS on %s" [$inst getName] $slew [[$iterm getNet] getName]]
     }
 }
+
+# A slow pin behind a clock buffer of an earlier round is moved back to that
+# buffer's input net and gets a buffer beside it, not one behind it: r27's
+# round 2 put clkbuf_eco2_010863 behind round 1's clkbuf_eco_110781, and the
+# two in series took leaf gate _310587__leaf11's registers to 375.6 ps of
+# insertion and the register skew to 91.3 ps. A buffer left with no load is
+# removed with its net.
 set clock_buffers 0
+set unloaded {}
 set dbu [$block getDbUnitsPerMicron]
-dict for {net insts} $groups {
-    set x 0
-    set y 0
-    set pins {}
-    foreach inst $insts {
-        lassign [$inst getLocation] ix iy
-        set x [expr {$x + $ix}]
-        set y [expr {$y + $iy}]
-        lappend pins [get_pins [$inst getName]/CLK]
+dict for {name insts} $groups {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_eco* [[$driver getInst] getName]]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+        foreach inst $insts {
+            set iterm [$inst findITerm CLK]
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        if {[llength [$net getITerms]] == 1} {
+            puts "eco: [[$driver getInst] getName] has no load left and is removed"
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        } else {
+            lappend unloaded $name
+        }
     }
-    set location [list [expr {double($x) / [llength $insts] / $dbu}] [expr {double($y) / [llength $insts] / $dbu}]]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $location \
-        -buffer_name clkbuf_eco[expr {$round == 1 ? "" : $round}]_$clock_buffers \
-        -net_name clknet_eco[expr {$round == 1 ? "" : $round}]_$clock_buffers
-    incr clock_buffers
+
+    # one buffer a cluster of pins within $eco_clock_span um, at its centre:
+    # r27's round 1 gave one buffer to twelve leaf gates over 43 by 33 um of
+    # clknet_leaf_21_clk, and seven of them still read up to 59.5 ps
+    set placed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend placed [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+    }
+    foreach cluster [span_clusters $placed $eco_clock_span] {
+        set x 0
+        set y 0
+        set pins {}
+        foreach item $cluster {
+            lassign $item ix iy inst
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+        set location [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+        insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $location \
+            -buffer_name clkbuf_eco[expr {$round == 1 ? "" : $round}]_$clock_buffers \
+            -net_name clknet_eco[expr {$round == 1 ? "" : $round}]_$clock_buffers
+        incr clock_buffers
+    }
 }
 puts "eco: $clock_buffers clock buffers for [llength [join [dict values $groups]]] register clock pins"
 
@@ -179,29 +235,13 @@ foreach {name slew} [slew_violators $reports_dir/eco_split_$round.rpt] {
 }
 set split_buffers 0
 dict for {net members} $split_nets {
-    # pins in order of x, a cluster closed where the next pin would take its
-    # width plus height over the span
     set placed {}
     foreach member $members {
         lassign $member name slew iterm
         lassign [[$iterm getInst] getLocation] x y
         lappend placed [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name $slew $iterm]
     }
-    set clusters {}
-    set cluster {}
-    foreach item [lsort -real -index 0 $placed] {
-        set trial [concat $cluster [list $item]]
-        set xs [lmap entry $trial {lindex $entry 0}]
-        set ys [lmap entry $trial {lindex $entry 1}]
-        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $cluster] && $extent > $eco_split_span} {
-            lappend clusters $cluster
-            set trial [list $item]
-        }
-        set cluster $trial
-    }
-    lappend clusters $cluster
-    foreach cluster $clusters {
+    foreach cluster [span_clusters $placed $eco_split_span] {
         set x 0
         set y 0
         set pins {}
@@ -270,8 +310,9 @@ foreach name [dict keys $changed] {
         }
     }
 }
-# nets that lost a delay buffer of an SRAM's clock chain
-foreach name $retimed {
+# nets that lost a delay buffer of an SRAM's clock chain, and clock nets
+# that lost loads to a buffer beside theirs
+foreach name [concat $retimed $unloaded] {
     route_again [$block findNet $name]
 }
 global_connect

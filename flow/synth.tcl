@@ -70,7 +70,7 @@ synth {*}$synth_args -run :fine
 opt -fast -full
 memory_map
 setattr -set keep 1 {*}$lane_registers
-synth {*}$synth_args -extra-map +/choices/kogge-stone.v -run fine:
+synth {*}$synth_args -extra-map +/choices/han-carlson.v -run fine:
 
 # Every gate that carries a synchronous reset, at a flop input or in a
 # clock gate's enable, is mapped apart from the rest of the logic. Mapped
