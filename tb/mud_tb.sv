@@ -75,6 +75,7 @@ module mud_tb;
   real max_cycles_per_re;
   longint max_drain;
   int reset_traffic;
+  longint output_hold;
   bit setup_done;
   bit failed;
 
@@ -98,6 +99,8 @@ module mud_tb;
   longint gap_left;
   int pause_left;
   int egress_stall_left;
+  bit holding;
+  longint input_wait;
   int unsigned rng;
 
   logic rst_q;
@@ -324,6 +327,8 @@ module mud_tb;
     void'($value$plusargs("max_drain=%d", max_drain));
     reset_traffic = 0;
     void'($value$plusargs("reset_traffic=%d", reset_traffic));
+    output_hold = 0;
+    void'($value$plusargs("output_hold=%d", output_hold));
     if (period_ns <= 0.0) fail("+period_ns must be positive");
 
     load_case();
@@ -339,6 +344,8 @@ module mud_tb;
     gap_left = 0;
     pause_left = 0;
     egress_stall_left = 0;
+    holding = output_hold > 0;
+    input_wait = 0;
     rng = 32'h9e3779b9 ^ seed;
     if (rng == 0) rng = 1;
     rst_q = 1'b0;
@@ -394,12 +401,14 @@ module mud_tb;
   always @(posedge clk) if (!failed) begin : edge_step
     bit in_taken;
     bit out_taken;
+    bit in_waiting;
     bit in_reset;
     logic [71:0] word;
 
     cycle++;
     in_taken = tvalid_q && s_axis_tready;
     out_taken = m_axis_tvalid && tready_q;
+    in_waiting = tvalid_q && !s_axis_tready;
 
     // reset in effect from the third edge after rst_n falls to the third after it rises
     if (!rst_q) begin
@@ -574,11 +583,26 @@ module mud_tb;
         cycle - last_in_cycle >= QUIET_CYCLES && cycle - last_out_cycle >= QUIET_CYCLES)
       finish_run();
 
+    // sink held until an input beat waits
+    if (holding) begin
+      input_wait = in_waiting ? input_wait + 1 : 0;
+      if (input_wait >= output_hold) begin
+        holding = 0;
+        $display("m_axis_tready released in cycle %0d, after input beat %0d had waited %0d cycles",
+                 cycle, taken + 1, input_wait);
+      end else if (phase == PHASE_DONE) begin
+        fail($sformatf("the stimulus ended with m_axis_tready held low and no input beat that waited %0d cycles",
+                       output_hold));
+      end
+    end
+
     // egress back-pressure
     rng = xorshift(rng);
-    if (stall == 0 || phase != PHASE_RUN && phase != PHASE_DONE || await_first) begin
+    if (stall == 0 && !holding || phase != PHASE_RUN && phase != PHASE_DONE || await_first) begin
       tready_q = 1'b1;
       egress_stall_left = 0;
+    end else if (holding) begin
+      tready_q = 1'b0;
     end else if (egress_stall_left > 0) begin
       tready_q = 1'b0;
       egress_stall_left--;
