@@ -524,7 +524,69 @@ def extremes():
     return case
 
 
-CASES = (workload, burst, config_first, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes)
+# The third group of slot 0 waits for an output buffer while the sink is
+# held, and the fourth waits at the head of the job queue with the term jobs
+# behind it. The first of those are Gram jobs that no later job of their slot
+# replaces, and the last are the final configurations of their slots, so that
+# a job lost at either end of the queue changes the LLRs.
+def full_queue():
+    case = Case("full_queue", 111)
+    blocks = [case.block(15.0 + 10.0 * case.source.uniform()) for _ in range(8)]
+    for slot, block in enumerate(blocks):
+        case.configure(slot, block["noise"], block["modulations"])
+        case.load(slot, block["columns"])
+    for first in range(0, 12, 4):
+        case.group(0, 3, [first + k for k in range(4)], blocks[0])
+    case.gap(5000)
+
+    # jobs behind the waiting groups
+    case.group(0, 3, [12, 13, 14, 15], blocks[0])
+    for slot in (1, 2, 3):
+        fresh = case.block(15.0 + 10.0 * case.source.uniform(), blocks[slot]["modulations"])
+        blocks[slot] = fresh
+        case.load(slot, fresh["columns"])
+    for _ in range(4):
+        for slot in (4, 5, 6, 7):
+            sigma2 = 10.0 ** (-0.5 - 2.5 * case.source.uniform())
+            modulations = [case.source.below(3) for _ in range(USERS)]
+            blocks[slot] = dict(blocks[slot], sigma2=sigma2, noise=noise_field(sigma2), modulations=modulations)
+            case.configure(slot, blocks[slot]["noise"], modulations)
+    for slot in (1, 2, 3):
+        blocks[slot]["noise"] = 3 * blocks[slot]["noise"] + 50
+        blocks[slot]["sigma2"] = blocks[slot]["noise"] / 1024
+        case.configure(slot, blocks[slot]["noise"], blocks[slot]["modulations"])
+
+    for slot in range(1, 8):
+        case.group(slot, 3, [0x100 * slot + k for k in range(4)], blocks[slot])
+    case.group(0, 3, [16, 17, 18, 19], blocks[0])
+    return case
+
+
+# Two configurations of one slot at -5 and 20 dB, with a group of the slot
+# right behind them whose LLRs follow the second. Gaps of 0, 40 and 150 cycles
+# place the second configuration at the start of the first one's term job,
+# early in it and late in it.
+def config_twice():
+    case = Case("config_twice", 112)
+    block = case.block(18.0)
+    case.configure(5, block["noise"], block["modulations"])
+    case.load(5, block["columns"])
+    case.group(5, 2, [0, 1, 2, 3], block)
+    for index, gap in enumerate((0, 40, 150)):
+        first = noise_field(10.0 ** 0.5) + 17 * index
+        second = noise_field(10.0 ** -2.0) + 5 * index
+        case.gap(3000)
+        case.configure(5, first, block["modulations"])
+        if gap:
+            case.gap(gap)
+        case.configure(5, second, block["modulations"])
+        block = dict(block, sigma2=second / 1024, noise=second)
+        case.group(5, 2, [0x10 * (index + 1) + k for k in range(4)], block)
+    return case
+
+
+CASES = (workload, burst, config_first, modulations, reset, reset_window, noise_change, short_groups, malformed, extremes,
+         full_queue, config_twice)
 
 
 def main():

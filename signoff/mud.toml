@@ -52,6 +52,17 @@ top = "mud_tb"
 files = ["tb/mud_tb.sv"]
 plusargs = ["+case=config_first +max_cycles_per_re=261"]
 
+# job queue and term job runs past the twelve in design.json
+[[extra_bench]]
+top = "mud_tb"
+files = ["tb/mud_tb.sv"]
+plusargs = ["+case=full_queue +output_hold=1000"]
+
+[[extra_bench]]
+top = "mud_tb"
+files = ["tb/mud_tb.sv"]
+plusargs = ["+case=config_twice"]
+
 # the reset synchronizer's first stage; test mode bypasses it with the raw rst_n
 [[crossing]]
 scheme = "reset"
