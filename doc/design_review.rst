@@ -139,13 +139,13 @@ it.
    * - 23
      - A group that cannot start (output buffer full) holds the job queue, and configuration packets of other slots, now taken without waiting, add jobs behind it until the queue is full. The documents gave no outcome for this.
      - medium
-     - No change to the design. The interface's Outcomes table gives the full job queue: the packet that adds a job waits after its last beat until the group starts.
-     - Not run. The bench has no case that fills the job queue.
+     - No change to the design. A single group that cannot start waits in the sequencer, which takes later Gram and configuration jobs past it, so the queue fills only behind a second group. The interface's Outcomes table gives that case: the packet that adds a job waits after its last beat until the waiting group starts.
+     - Extra bench run ``case=full_queue +output_hold=1000``: the output is held until an input beat has waited 1,000 cycles (cycle 7,879, beat 1,738), and every LLR matches the model. A configuration pushed into a full queue fails it at output beat 128. A first version of the case, with one waiting group, did not fill the queue and failed on its own hold condition.
    * - 24
      - A second configuration of one slot starts a job while ``term_ready`` still shows the first job's pair 0, and a waiting group of the slot could start on the first job's terms.
      - medium
      - The sequencer ignores ``term_ready`` in the three cycles from ``term_start``, and the specification's Pass control says so.
-     - The RTL assertion that no term of a slot is read while its job has not stored it, which every bench run carries. No case was built for this order.
+     - Extra bench run ``case=config_twice``: two configurations of one slot with 0, 40 and 150 idle cycles between them, and a group of the slot right behind them, whose LLRs follow the second. A sequencer that takes ``term_ready`` in the three cycles after ``term_start`` stops it on the RTL assertion that no term of a slot is read before its job stores it, and built without assertions fails it at output beat 67. Only pair 0's terms of the first pass are stale in that design, so the LLR check alone is weak.
    * - 25
      - The 64-cycle cost of a Gram frame holds only if the first group of the slot can follow its frame, and the documents did not say when ``term_ready[0]`` rises after a Gram job starts.
      - medium

@@ -192,9 +192,10 @@ order. The cases where requests meet on one slot or resource are these.
                                                header until a buffer is free; ``s_axis_tready``
                                                falls once the header and at most four more beats
                                                are taken
-   job queue full: 16 groups and Gram or       the packet that adds a job waits after its last
-   configuration jobs, the later ones behind   beat until the group starts; ``s_axis_tready`` falls
-   a group that cannot start                   once at most four more beats are taken
+   job queue full: a group waits for an        the packet that adds a job waits after its last
+   output buffer, and the next group and 15    beat until the waiting group starts;
+   later groups or Gram or configuration       ``s_axis_tready`` falls once at most four more beats
+   jobs queue behind it                        are taken
    output buffer full                          the next group does not start; no group stalls once
                                                started
    ``m_axis_tready`` low                       output waits; input continues until the symbol
