@@ -166,3 +166,8 @@ it.
      - low
      - Corrected to 64: 1,984 multiplies at 8 a cycle, 248 cycles a subcarrier-symbol.
      - None needed.
+   * - 29
+     - The ingress job store holds 16 words but takes a job only while it holds fewer than 15. The spare word covers a job in the pending register, which is needed only if two jobs can be closed in consecutive cycles. That was not worked out, so the word may never be written.
+     - low
+     - No change. The queue holds the 16 jobs that the interface gives, counting the head register, and the spare word costs 15 flops at most.
+     - ``case=full_queue`` with the limit raised to 16 words in a scratch copy of the RTL: the input waits two beats later (beat 1,740) and every LLR matches. Not built into a layout.
