@@ -25,20 +25,20 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # port budgets count from the clock pin of the ungated register
-# nearest the mean clock arrival at SS, 310.7 ps, since OpenSTA passes
+# nearest the mean clock arrival at SS, 298.0 ps, since OpenSTA passes
 # no edge through a clock gate that scan_en holds open
 
 # every port but the reset has the tester's budget
 set tester_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready scan_in[*] scan_en test_mode}]
 set tester_outputs [all_outputs]
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.load_pending_entry[0]$_SDFF_PP0_/CLK}] -max 4000 $tester_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.load_pending_entry[0]$_SDFF_PP0_/CLK}] -min 0 $tester_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.load_pending_entry[0]$_SDFF_PP0_/CLK}] -max 4000 $tester_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.load_pending_entry[0]$_SDFF_PP0_/CLK}] -min 0 $tester_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_demap.u_weight.valid_q[1]$_SDFF_PP0_/CLK}] -max 4000 $tester_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_demap.u_weight.valid_q[1]$_SDFF_PP0_/CLK}] -min 0 $tester_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_demap.u_weight.valid_q[1]$_SDFF_PP0_/CLK}] -max 4000 $tester_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_demap.u_weight.valid_q[1]$_SDFF_PP0_/CLK}] -min 0 $tester_outputs
 
 # reset
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.load_pending_entry[0]$_SDFF_PP0_/CLK}] -max 4000 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.load_pending_entry[0]$_SDFF_PP0_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_demap.u_weight.valid_q[1]$_SDFF_PP0_/CLK}] -max 4000 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_demap.u_weight.valid_q[1]$_SDFF_PP0_/CLK}] -min 0 [get_ports rst_n]
 # rst_n is asynchronous; it reaches the synchronizer and, through the test
 # mode bypass, the units' reset registers, and is bounded to one period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
