@@ -639,6 +639,11 @@ logic, so that the reset stays a gate at the flop and cannot be folded
 into terms of the flop's own output, which a four-state simulation of the
 netlist could not resolve.
 
+Carry chains are mapped as Han-Carlson prefix trees, which have half the
+prefix cells of Kogge-Stone trees for one more logic level. With
+Kogge-Stone trees the netlist of RTL 8151484 had 20,667 um2 of cells and
+took 55.64% of the core at the floorplan, outside the band below.
+
 Every unit keeps its own reset register, and the sequencer's issue index
 is not merged with the symbol read address that repeats it. Register
 arrays outside the lanes become one flop per word before any memory pass,
@@ -797,11 +802,10 @@ behind it, where most pins of its nets lie, and the long wire
 lies on the path with less slack. Legalization then places each moved
 register beside its driver.
 
-As built in run r27 (``runs/r27-term-queue.rst``), with the netlist of
-166,859 cells and 18,040 flops: utilization 55.64% at the floorplan, 0.64
-points above the band, and 59% after global route, the macros at the
-places above (every other check of ``make check-floorplan`` passes), and
-the grid as in the table.
+As built in run r29 (``runs/r29-carry-trees.rst``), with the netlist of
+152,330 cells and 18,040 flops: utilization 53.25% at the floorplan and 57%
+after global route, the macros at the places above, and the grid as in
+the table. Every check of ``make check-floorplan`` passes.
 
 The chains are stitched after the registers have been moved. The flops are
 sorted by x and cut into 20 vertical strips of equal count, to within one
@@ -867,6 +871,13 @@ while each brings it nearer the target. One more than 5 ps early has the
 chain's cells moved to a slower Vt, one step and one cell at a time, and
 takes a delay buffer only when no such step is left. The SRAM clock pins
 are left out of the register skew.
+
+Each round of the routed ECO buffers the register clock pins that read
+over 55 ps at SS on the extraction. Each cluster of such pins within 20 um
+(width plus height) on a net takes a ``BUFx12`` at its centre. A pin that
+is already behind such a buffer of an earlier round is moved back to that
+buffer's input net before it is buffered, so that no register has two ECO
+clock buffers in series.
 
 As built in run r21: the 305 clock gates of synthesis became 1,364 leaf
 gates, and the 415 ungated registers took 76 leaf buffers. No clock pin
