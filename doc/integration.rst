@@ -4,13 +4,13 @@ Linlithgow-MUD integration
 The detector is one flat ASAP7 hard macro, ``mud_top``, with ten SRAM
 macros inside, clocked by ``clk`` at 1.0 GHz. Its outline is 278.64 by
 185.76 um, the long side horizontal, so that the chip's 24 copies stand in a
-row. Every figure below comes from run r27 (``runs/r27-term-queue.rst``;
-the flow from a fresh clone of 8151484, the sign-off run at 814e0cf,
-sign-off figures recorded in ``runs/signoff.csv``). r27's sign-off run
-ended with ``SIGNOFF PASS`` (29 passed), but two of the block's own checks
-fail on it. ``make check-clock`` fails the insertion delay and the register
-skew (see Clock), and ``make check-floorplan`` fails the utilization at the
-floorplan (55.64% against 53% within 2 points), so r27 is not a release.
+row. Every figure below comes from run r29 (``runs/r29-carry-trees.rst``,
+the flow of eb39d59 on the RTL of 8151484) or from its sign-off run at
+53349a1, whose figures are recorded in ``runs/signoff.csv``. r29 signed off
+with ``SIGNOFF PASS`` (29 passed), and the block's own checks pass on it
+(``make check-floorplan``, ``check-clock``, ``check-vt``, ``scan-shift`` and
+``xcheck``). ``make check-floorplan`` reads a utilization of 53.25% at the
+floorplan, within 2 points of the 53% target.
 
 Views
 -----
@@ -23,9 +23,9 @@ takes the slow clock-to-output. They are written from the functional
 constraints without ``set_driving_cell``, since a driver on ``clk`` would be
 counted into every arc. The generated files name their generator but no
 run, so that a rebuild from the same sources gives the same files; the
-committed copies in ``views/`` were written from run r27's final database
-(``runs/r27-term-queue.rst``), which ran the flow of 24e5522 unchanged on
-the RTL of 8151484.
+committed copies in ``views/`` were written from run r29's final database
+(``runs/r29-carry-trees.rst``), which ran the flow of eb39d59 on the RTL of
+8151484.
 
 .. table:: Views
 
@@ -55,8 +55,8 @@ netlist with its SPEF. They read no other file. The block's constraints
 count the port budgets from the register nearest the mean clock arrival,
 which they look up when they are read, and the hand-off files name a
 register in its place. In ``func`` it is the one that sign-off uses at SS,
-``u_solver.zprime_other_q[0][0]$_DFF_P_``. In ``shift`` it is
-``u_ingress.load_pending_entry[0]$_SDFF_PP0_``, the register nearest the mean
+``u_ingress.symbol_half[41]$_SDFF_PP0_``. In ``shift`` it is
+``u_demap.u_weight.valid_q[1]$_SDFF_PP0_``, the register nearest the mean
 among those that no clock gate drives, because OpenSTA with the kit's clock
 gate passes no edge through a gate that ``scan_en`` holds open. Registers
 behind a gate are therefore untimed in ``shift`` in OpenSTA, and the
@@ -110,40 +110,43 @@ block's clock pin as a sink with the insertion delay of the block's
 registers, so that its own registers at the block's ports are clocked with
 the block's.
 
-.. table:: Clock insertion delay of r27
+.. table:: Clock insertion delay of r29
 
    ======  =================  ==================================
    corner  mean at registers  earliest and latest sink, model
    ======  =================  ==================================
-   SS      310.7 ps           215.0 ps, 375.8 ps
-   TT      253.2 ps           (no TT model)
-   FF      224.5 ps           147.7 ps, 269.2 ps
+   SS      298.0 ps           203.3 ps, 336.9 ps
+   TT      241.3 ps           (no TT model)
+   FF      212.9 ps           143.7 ps, 243.5 ps
    ======  =================  ==================================
 
-The means are sign-off's, with a ``BUFx4`` driving ``clk``. The earliest and
-latest sinks are the models' ``min_clock_tree_path`` and
+The means are those of r29's sign-off run, with a ``BUFx4`` driving ``clk``.
+The earliest and latest sinks are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge, without a driver. The ``clk`` pin
 loads the top with 2.62 fF at SS and 3.11 fF at FF. The figures of this
-section and of the port timing tables are printed by ``scripts/port_timing.py``
-from the committed models, with the means as arguments.
+section and of the port timing tables are printed by
+``scripts/port_timing.py`` from the committed models, with the means as
+arguments.
 
 The ten SRAMs are clocked about 80 ps ahead of the flops' median arrival,
-because their inputs need 50 ps of hold. ``make check-clock`` on r27's final
-database and SPEF at SS reads a register skew of 91.3 ps and a latest
-arrival of 375.6 ps (``g_lane[0].u_lane.delta_q[3][23]``), with a mean of
-310.6 ps. Both are above the specification's 80 ps and 350 ps, and the
-block's own check fails on them. All ten SRAMs are within 10 ps of their
-target of 230.4 ps; the earliest is the term SRAM (``u_terms``) at 227.0 ps.
-The check prints no per-SRAM figure for an SRAM within 10 ps of its target;
-the ECO's first round left lane 2's residual SRAM at 232.9 ps against its
-own target of 229.8 ps (``eco_summary.rpt``).
+because their inputs need 50 ps of hold. ``make check-clock`` on r29's final
+database and SPEF at SS reads a register skew of 67.8 ps and a latest
+arrival of 338.1 ps (``g_lane[2].u_lane.command_kind_q[0]``), with a mean of
+298.0 ps, within the specification's 80 ps and 350 ps, and the check passes.
+All ten SRAMs are within 10 ps of their target of 218.3 ps, and the earliest
+is the term SRAM (``u_terms``) at 215.3 ps. The check prints no figure for
+an SRAM within 10 ps of its target. The ECO's first round set the SRAMs
+against a target of 218.1 ps (``eco_summary.rpt`` of r29). It moved lane
+2's residual SRAM from 236.0 to 216.4 ps by removing one delay buffer and
+the term SRAM from 211.4 to 215.1 ps by changing its delay buffer from SLVT
+to LVT, and left the latest, lane 1's residual SRAM, at 226.6 ps.
 
-The least hold slack inside the block is 3.5 ps at FF, with the
-constraints' ``BUFx4`` driving ``clk``. A top that drives ``clk`` with
-another slew moves the tree's arrivals, and its branches need not move
+The least hold slack inside the block in r29's sign-off run is 3.1 ps at FF,
+with the constraints' ``BUFx4`` driving ``clk``. A top that drives ``clk``
+with another slew moves the tree's arrivals, and its branches need not move
 alike, so hold inside the block should be checked in the top's flat timing
-with the block's netlist and SPEF. The block was timed with no other
-driver on ``clk``.
+with the block's netlist and SPEF. The block was timed with no other driver
+on ``clk``.
 
 Reset
 -----
@@ -200,7 +203,7 @@ number of flops gives out the complement of what it was given.
    ==========  =====  =========
 
 The chain lengths are those of ``make check-floorplan`` and ``make
-scan-shift`` on r27's final netlist, which shifted every chain in 966
+scan-shift`` on r29's final netlist, which shifted every chain in 966
 cycles. Chain ``i`` takes the ``i``-th of 20 vertical strips of flops from
 the west (Linlithgow-MUD detector specification, section Floorplan).
 
@@ -218,16 +221,16 @@ wide, 2.7 um pitch for each net) cross the whole core under M9 and join it
 at every crossing, so that M8 and M9 form one mesh; over each SRAM, M5
 straps join its supply stripes to that mesh (Linlithgow-MUD detector
 specification, section Floorplan). Signals use M2 to M7, and M8 and M9 over
-the block carry only the supplies. The figures are those of r27's abstract
+the block carry only the supplies. The figures are those of r29's abstract
 (``views/mud_top.lef``).
 
-Sign-off's static drop on r27, on the workload's power at TT with ideal
+Sign-off's static drop on r29, on the workload's power at TT with ideal
 supplies at the M9 straps, is 1.11% (7.74 mV) on VDD and 1.10% (7.67 mV) on
 VSS, against 3% per rail, both at the lanes' residual SRAMs. These are
 estimates, because the SRAM views are typical only. In the chip the drop of
 the top from its bumps to these straps adds to the block's, so the top must
 keep its own drop within the same 3% less the block's, which is 1.89% on
-VDD and 1.90% on VSS with r27's figures.
+VDD and 1.90% on VSS with r29's figures.
 
 Port timing
 -----------
@@ -236,7 +239,7 @@ The requirements give the ingress 400 ps of input delay and the LLR
 output 500 ps of output delay, counted from the mean clock arrival at the
 registers. ``s_axis_tready`` has 400 ps and ``m_axis_tready`` 500 ps. The
 margins in the table assume that the top's registers at these ports are
-clocked at the block's mean arrival (310.7 ps at SS, 224.5 ps at FF after
+clocked at the block's mean arrival (298.0 ps at SS, 212.9 ps at FF after
 the edge at ``clk``). Setup margin is 1,000 ps less the model's setup, the
 mean arrival, the budget and 30 ps of uncertainty. Output setup margin is
 1,000 ps plus the mean arrival, less the budget, 30 ps and the model's
@@ -246,84 +249,85 @@ and 10 ps for outputs. Model figures are the worst bit and edge, and
 clock-to-output is taken at the constraints' loads (10 fF on
 ``m_axis_tdata``, ``tvalid`` and ``tlast``, 4 fF elsewhere).
 
-.. table:: Port timing of r27 at the models' pins (ps)
+.. table:: Port timing of r29 at the models' pins (ps)
 
    =================  ======  =========  =======  ==============  =======  ===============
    ports              budget  SS setup   margin   FF hold         margin   sign-off slack,
                                                                            setup / hold
    =================  ======  =========  =======  ==============  =======  ===============
-   ``s_axis_tdata``   400     142.3      117.0    159.5           55.0     59.7 / 19.8
-   ``s_axis_tvalid``  400     97.5       161.8    154.6           59.9     279.5 / 24.1
-   ``s_axis_tlast``   400     23.9       235.4    124.2           90.3     262.0 / 54.2
-   ``m_axis_tready``  500     69.8       89.5     143.7           70.8     34.4 / 34.3
+   ``s_axis_tdata``   400     63.6       208.4    142.7           60.2     156.1 / 26.2
+   ``s_axis_tvalid``  400     118.5      153.5    133.7           69.2     202.2 / 35.5
+   ``s_axis_tlast``   400     -61.7      333.7    150.3           52.6     288.4 / 18.9
+   ``m_axis_tready``  500     33.7       138.3    126.0           76.9     88.6 / 42.4
    =================  ======  =========  =======  ==============  =======  ===============
 
-.. table:: Clock-to-output of r27 at the models' pins (ps)
+.. table:: Clock-to-output of r29 at the models' pins (ps)
 
    =================  ======  ==========  =======  ==========  =======  ===============
    ports              budget  SS, worst   margin   FF, least   margin   sign-off slack,
                                                                         setup / hold
    =================  ======  ==========  =======  ==========  =======  ===============
-   ``m_axis_tdata``   500     499.2       281.5    298.9       64.4     298.9 / 44.9
-   ``m_axis_tvalid``  500     525.7       255.0    335.1       100.6    271.4 / 77.0
-   ``m_axis_tlast``   500     525.3       255.4    334.0       99.5     271.9 / 76.3
-   ``s_axis_tready``  400     452.8       427.9    302.6       68.1     431.0 / 53.5
+   ``m_axis_tdata``   500     512.9       255.1    293.3       70.4     267.2 / 51.1
+   ``m_axis_tvalid``  500     507.2       260.8    319.0       96.1     276.4 / 73.5
+   ``m_axis_tlast``   500     493.0       275.0    311.7       88.8     291.1 / 66.0
+   ``s_axis_tready``  400     428.8       439.2    281.9       59.0     441.8 / 45.4
    =================  ======  ==========  =======  ==========  =======  ===============
 
 Every port meets its budget in the models and in sign-off. The sign-off
 slacks come from flat timing of the netlist with its SPEF (setup at SS, hold
 at FF, ``func``), with a ``BUFx4`` driving every input and ``clk`` and with
 5% derates on cells and wires. The models carry neither, so their input
-margins are larger: 55 to 57 ps at setup on ``s_axis_tdata`` and
-``m_axis_tready``, and 35 to 36.5 ps at hold on every input. The top should
-therefore time the input ports with the netlist and SPEF and not with the
-models alone. At ``s_axis_tvalid`` and ``s_axis_tlast`` the sign-off setup
-slack is 117.7 and 26.6 ps above the model's margin. The timing tables keep
-only the worst path to each endpoint, so a port's paths to endpoints whose
-worst path starts elsewhere are not in its figure, and the two were not
-compared path by path. The sign-off slacks are the least of each port group
-in sign-off's timing tables (``build/signoff/mud/timing/func``), and the
-model figures come from ``python3 scripts/port_timing.py --mean-ss 310.7
---mean-ff 224.5``.
+margins are larger: 45 to 52 ps at setup on ``s_axis_tdata``,
+``s_axis_tlast`` and ``m_axis_tready``, and 33.7 to 34.5 ps at hold on every
+input. The top should therefore time the input ports with the netlist and
+SPEF and not with the models alone. At ``s_axis_tvalid`` the sign-off setup
+slack is 48.7 ps above the model's margin. The timing tables keep only the
+worst path to each endpoint, so a port's paths to endpoints whose worst path
+starts elsewhere are not in its figure, and the two were not compared path
+by path. The sign-off slacks are the least of each port group in the timing
+tables of r29's sign-off run (``build/signoff/mud/timing/func``), and the
+model figures come from ``python3 scripts/port_timing.py --mean-ss 298.0
+--mean-ff 212.9``.
 
 Area, power and leakage
 -----------------------
 
-.. table:: Area and power of r27
+.. table:: Area and power of r29
 
    ==================================  ============  ================
    figure                              one copy      24 copies
    ==================================  ============  ================
    outline                             51,760 um2    1.242 mm2
-   standard cell area                  23,801 um2    0.571 mm2
+   standard cell area                  22,617 um2    0.543 mm2
    SRAM area                           5,511 um2     0.132 mm2
-   placed cells, taps and fill aside   179,079       4,297,896
-   power at TT on the workload         107.5 mW      2.58 W
+   placed cells, taps and fill aside   164,741       3,953,784
+   power at TT on the workload         105.3 mW      2.53 W
    of which SRAMs                      63.7 mW       1.53 W
-   leakage at TT                       1.62 mW       38.9 mW
+   leakage at TT                       1.63 mW       39.2 mW
    ==================================  ============  ================
 
-Power is sign-off's, at 1.0 GHz on the activity of the bench's sustained
-workload. Leakage is the leakage stage's, with SRAMs and taps included
-(``build/mud/final_vt.rpt``). Both are estimates, because the SRAM views are
-typical only.
+Power is that of r29's sign-off run, at 1.0 GHz on the activity of the
+bench's sustained workload. Leakage is that of r29's leakage stage, with
+SRAMs and taps included (``build/mud/final_vt.rpt``). Both are estimates,
+because the SRAM views are typical only.
 
-Leakage recovery follows the ECO in the same database and moved 24,720
+Leakage recovery follows the ECO in the same database and moved 17,458
 cells from SLVT to LVT. The specification's limits are at most 28% SLVT and
-at least 30% RVT by cell count.
+at least 30% RVT by cell count, and ``make check-vt`` passes on r29's final
+database.
 
-.. table:: Vt mix and leakage at TT of r27
+.. table:: Vt mix and leakage at TT of r29
 
    ========  ===============  ===============  =============
    flavour   before           after            leakage after
    ========  ===============  ===============  =============
-   LVT       23,673 (13.2%)   48,393 (27.0%)   77.5 uW
-   RVT       110,101 (61.5%)  110,101 (61.5%)  8.4 uW
-   SLVT      45,305 (25.3%)   20,585 (11.5%)   247.8 uW
-   cells     179,079          179,079          333.8 uW
+   LVT       22,910 (13.9%)   40,368 (24.5%)   70.9 uW
+   RVT       102,040 (61.9%)  102,040 (61.9%)  7.9 uW
+   SLVT      39,791 (24.2%)   22,333 (13.6%)   264.3 uW
+   cells     164,741          164,741          343.0 uW
    ========  ===============  ===============  =============
 
-Leakage of the standard cells fell from 532.1 to 333.8 uW, and with SRAMs
-and taps from 1,820.8 to 1,622.5 uW (``leakage_before.rpt`` and
-``leakage_after.rpt`` of r27). The 24 copies leak 8.0 mW in their
-standard cells and 38.9 mW in all.
+Leakage of the standard cells fell from 485.9 to 343.0 uW, and with SRAMs
+and taps from 1,774.5 to 1,631.7 uW (``leakage_before.rpt`` and
+``leakage_after.rpt`` of r29). The 24 copies leak 8.2 mW in their
+standard cells and 39.2 mW in all.
