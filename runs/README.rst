@@ -38,6 +38,8 @@ reached. Records of the runs that decided something are beside this file.
    r25  bfc05c0  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r25-signoff-run``
    r26  d8a7351  sign-off run     +0.44     0         +3.3  0         0       23,442      ``r26-clean-run``
    r27  814e0cf  sign-off run     +3.76     0         +3.5  0         0       23,801      ``r27-term-queue``
+   r28  fffabcd  placement        +0.74     0         \-    \-        \-      26,558      ``r29-carry-trees``
+   r29  53349a1  sign-off run     +3.24     0         +3.1  0         0       22,617      ``r29-carry-trees``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -156,3 +158,10 @@ row: its build was removed and it gave no figures.
 Its sign-off run gives ``SIGNOFF PASS``, and two own checks fail: the
 utilization at the floorplan and the clock tree's insertion delay and
 register skew. Its area is sign-off's standard cell area.
+
+Run r28 is a trial placement with Sklansky carry trees, in a scratch
+checkout of fffabcd with that one change in synthesis, at 6 threads. Its
+area is the placement's. Run r29 is the flow of eb39d59 with Han-Carlson
+carry trees, whose stages to placement ran as a trial in a scratch
+checkout with the same flow files, and ``make signoff`` at 53349a1 with its
+views committed. Its row gives sign-off's figures.
