@@ -179,7 +179,9 @@ check-clock        fails   passes, latest register 338.1 ps
                            of 218.3 ps
 check-vt           passes  passes, SLVT 13.56%, RVT 61.94%
 scan-shift         passes  passes, all 20 chains, 966 cycles
-xcheck             passes  passes, 5,843, 808, 4,022 and 2,403 cycles
+xcheck             passes  passes, 5,843, 808, 4,022 and 2,403 cycles;
+                           the same on the final netlist, run afterwards
+                           outside ``make signoff``
 =================  ======  ==============================================
 
 The layout picture ``runs/layout.png`` is drawn from r29's ``final.def``.
@@ -194,8 +196,6 @@ What these runs do not show
 - No release run was made. From an empty build it repeats the whole flow
   and the sign-off, which did not fit the session after r29.
 - Byte repeatability was checked through the scan stage only.
-- The four-state check ran on the synthesized netlist, not on r29's final
-  netlist.
 - Sign-off's DRC judged 107 of the die's 532 windows, as configured.
 - The model and sign-off port timing were not compared path by path, and
   no run timed the block with a driver on ``clk`` other than ``BUFx4``.

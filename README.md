@@ -71,10 +71,10 @@ Runs are listed in `runs/README.rst`.
 | static IR drop | 3% per rail | VDD 1.11% (7.74 mV), VSS 1.10% (7.67 mV), static on the workload's power, at the lane residual SRAMs; estimates | 53349a1, r29 sign-off run |
 | routing | no overflow, no violation | global route 0 overflow; detailed route and each ECO round end with 0 violations; sign-off's routing check passes (6 of 6 items: 0 of 165,523 signal nets open, no short), 945,966 um of signal wire and 1,745,766 vias | eb39d59, r29 (route and ECO) and sign-off run |
 | DRC, LVS, antennas | clean | DRC passes (3 of 3 items, the kit deck on 107 of 532 windows); LVS passes (7 of 7 items, metal and vias traced, the kit having no LVS deck); no antenna rules in the kit | 53349a1, r29 sign-off run |
-| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `reset` 808, `noise_change` 4,022, `short_groups` 2,403 | eb39d59, r29 `make xcheck` |
+| four-state check | no control output unknown after reset | all four cases pass on the synthesized netlist (`make xcheck`): `malformed` 5,843 cycles, `reset` 808, `noise_change` 4,022, `short_groups` 2,403; the same on r29's final netlist, run outside `make signoff` (the recipe of `make xcheck` with `build/mud/final.v`, one case to a process) | eb39d59, r29 `make xcheck` |
 | hand-off views | built by `make views`, equal to the committed copies | `rebuilt` passes, 5 of 5 | 53349a1, r29 sign-off run |
 | release run | `signoff run --release` passes on the signed-off build | not run on r29; release 1.2 (r26) passed it, 30 passed | r26 |
-| CI | passes from a fresh clone, aims at 20 minutes | @CI_ROW@ | @CI_COMMIT@, `.ci/run` |
+| CI | passes from a fresh clone, aims at 20 minutes | passes, 6 of 6 steps in 515 s with 4 threads and an empty HOME | d08e90d, `.ci/run` |
 | `make signoff` | one command from a clean checkout, at most 6 hours | r29 in parts, 2 hours 25 minutes to the views and 57 minutes of sign-off, `make` exit status 0; the last one-command run is r26's (4 hours 10 minutes) | eb39d59 and 53349a1, r29 |
 
 ## Closed and open
@@ -198,12 +198,14 @@ one-command run is r26, from a fresh clone of d8a7351: 4 hours 10 minutes
 CI (`.ci/run`) installs what it uses, runs the sources' sign-off (lock,
 design, bench, coverage, mutants) beside the flow through global
 placement, then the early sign-off on a legalized copy of that database and
-the floorplan and scan check side by side. From a fresh clone of d259303
-(r27's RTL), with an empty HOME, a bare environment but for `FLOW_HOME` and
-4 threads, five of its six steps passed and the floorplan and scan step
-failed on the utilization at the floorplan, 55.64% against 53% within 2
-points, in 554 s in all; its other checks passed. From a fresh clone of
-331f9a5 (r26's RTL),
+the floorplan and scan check side by side. From a fresh clone of d08e90d
+(r29's flow and records), with an empty HOME, a bare environment but for
+`FLOW_HOME` and 4 threads, it passed all six steps in 515 s (the flow
+through global placement 399 s, the sources' sign-off 361 s beside it, the
+early sign-off 114 s), with utilization 53.25% at the floorplan, beside a
+four-state simulation of r29's final netlist. d259303 (r27's RTL and
+synthesis) had failed the floorplan and scan step on the utilization,
+55.64%. From a fresh clone of 331f9a5 (r26's RTL),
 with an empty HOME, a bare environment but for `FLOW_HOME` and 4 threads,
 it passed all six steps in 729 s beside nothing else; from 4fd6b7d, in the
 same way, in 687 s. From a fresh clone of 24e5522,
