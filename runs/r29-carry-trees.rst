@@ -30,16 +30,18 @@ cells of Kogge-Stone for one more logic level. Three syntheses of the
 unchanged RTL (8151484), each in a scratch checkout of fffabcd, compared
 the choices:
 
-==============================  ===========  ===============  ====================
+==============================  ===========  ================  ====================
 synthesis                       area (um2)   at the floorplan  placement, 8 threads
-==============================  ===========  ===============  ====================
-Kogge-Stone (r27)               20,666.6     55.64%           +0.63 ps, 699 ends
-Han-Carlson (r29)               19,473.2     53.24%           +0.77 ps, 741 ends
-Sklansky (r28, 6 threads)       19,143.2     52.58%           +0.74 ps, 979 ends
-==============================  ===========  ===============  ====================
+==============================  ===========  ================  ====================
+Kogge-Stone (r27)               20,666.6     55.64%            +0.63 ps, 699 ends
+Han-Carlson (r29)               19,473.2     53.25%            +0.77 ps, 741 ends
+Sklansky (r28, 6 threads)       19,143.2     52.6%             +0.74 ps, 979 ends
+==============================  ===========  ================  ====================
 
 The last column gives the placement's setup slack at SS after repair and
-the endpoints that its repair found failing. Han-Carlson came closest to
+the endpoints that its repair found failing. The utilization is
+``make check-floorplan``'s, but for Sklansky, where the same sum over the
+scan database was taken by a short OpenROAD probe. Han-Carlson came closest to
 Kogge-Stone's timing. Two changes of ABC's script were also tried in
 synthesis only: without ``buffer -c`` the netlist had 20,133.7 um2, and
 without ``upsize -c`` 20,623.5 um2.
