@@ -40,6 +40,8 @@ reached. Records of the runs that decided something are beside this file.
    r27  814e0cf  sign-off run     +3.76     0         +3.5  0         0       23,801      ``r27-term-queue``
    r28  fffabcd  placement        +0.74     0         \-    \-        \-      26,558      ``r29-carry-trees``
    r29  53349a1  sign-off run     +3.24     0         +3.1  0         0       22,617      ``r29-carry-trees``
+   r30  eb39d59  ECO trial        \-        \-        \-    \-        \-      \-          ``r29-carry-trees``
+   r31  fa5d871  scan             \-        \-        \-    \-        \-      \-          ``r29-carry-trees``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -165,3 +167,10 @@ area is the placement's. Run r29 is the flow of eb39d59 with Han-Carlson
 carry trees, whose stages to placement ran as a trial in a scratch
 checkout with the same flow files, and ``make signoff`` at 53349a1 with its
 views committed. Its row gives sign-off's figures.
+
+Runs r30 and r31 are numbered after r29 although r30 ran before it. r30
+is the routed ECO's clock-buffer step of eb39d59, run as a round 3 on r27's
+``9_eco.odb`` in a scratch folder with the threshold lowered to 50 ps and
+the script stopped after the buffers were placed, which decided that the
+new code moves pins as intended. r31 is ``make scan NUM_THREADS=8`` from a
+fresh clone of fa5d871, whose databases equal r29's byte for byte.

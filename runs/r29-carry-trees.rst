@@ -1,5 +1,5 @@
-Runs r28 and r29: carry trees and ECO clock buffers
-===================================================
+Runs r28 to r31: carry trees and ECO clock buffers
+==================================================
 
 Cause
 -----
@@ -51,7 +51,7 @@ The same commit changes the routed ECO's clock-slew step
 (width plus height) gets its own buffer at the cluster's centre. In a later
 round, a slow pin behind an ECO clock buffer of an earlier round is moved
 back to that buffer's input net and buffered there, so no two ECO clock
-buffers stand in series. The step was first run as a round 3 on r27's
+buffers stand in series. The step was first run (r30) as a round 3 on r27's
 ``9_eco.odb`` in a scratch folder, with the threshold lowered to 50 ps to
 reach the moving code: it placed 94 buffers for 298 pins, each fed from the
 net ahead of the earlier buffer, and stopped there.
@@ -117,10 +117,10 @@ Synthesis gave 19,473.2 um2 in 152,330 cells with 18,040 flops (r27:
 20,666.6 um2, 166,859 cells). Leakage recovery took the standard cells'
 leakage at TT from 485.9 to 343.0 uW, SLVT from 24.15% to 13.56% of cells.
 
-A second synthesis and floorplan to scan, ``make scan NUM_THREADS=8`` in a
-fresh clone of fa5d871, gave ``1_synth.v``, ``2_floorplan.odb`` and
-``4_scan.odb`` byte for byte equal to r29's. Later stages were not
-repeated.
+A second synthesis and floorplan to scan (r31), ``make scan NUM_THREADS=8``
+in a fresh clone of fa5d871, gave ``1_synth.v``, ``2_floorplan.odb``,
+``3_pdn.odb`` and ``4_scan.odb`` byte for byte equal to r29's. Later stages
+were not repeated.
 
 Sign-off run
 ------------

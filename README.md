@@ -84,14 +84,17 @@ Closed by r29 (`runs/r29-carry-trees.rst`):
 - **Utilization at the floorplan:** 53.25% against 53% within 2 points
   (r27: 55.64%). Synthesis maps carry trees as Han-Carlson instead of
   Kogge-Stone, which took the netlist from 20,666.6 to 19,473.2 um2 with
-  the RTL unchanged. A Sklansky trial (r28) gave 19,143.2 um2 but needed
-  979 endpoints repaired at placement, against 741.
+  the RTL unchanged (eb39d59, r29 `make check-floorplan`). A Sklansky
+  trial (r28, fffabcd with the Sklansky map, placement only) gave 19,143.2
+  um2 but needed 979 endpoints repaired at placement, against 741.
 - **Clock insertion and skew:** 338.1 ps and 67.8 ps (r27: 375.6 ps and
   91.3 ps). The routed ECO gives each cluster of slow register clock pins
   within 20 um its own buffer, and a later round moves a pin behind an
   earlier ECO buffer back to that buffer's input, so no two stand in
   series. r29's first round gave 17 buffers to 50 pins, and no later round
-  found a pin over 55 ps.
+  found a pin over 55 ps (eb39d59, r29 `make check-clock` and
+  `eco_summary.rpt`). The code was first run as a round 3 on r27's routed
+  database (r30).
 - **Term queue cases:** the extra benches `case=full_queue
   +output_hold=1000` (a full job queue behind a group waiting for an output
   buffer, design review finding 23) and `case=config_twice` (two
@@ -99,15 +102,17 @@ Closed by r29 (`runs/r29-carry-trees.rst`):
   pass on the RTL. A configuration pushed into a full queue fails the first
   at output beat 128. A sequencer that takes `term_ready` in the three
   cycles after `term_start` stops the second on the RTL assertion, while
-  every other run passes it. Both bad designs were scratch copies of the
-  RTL and are not committed.
+  every other run passes it. Both runs passed in r29's sign-off run at
+  53349a1 (coverage check); the bad designs ran with the bench built from
+  9dc85d5 and were scratch copies of the RTL, not committed.
 - **Throughput across arrival orders** (from r27, RTL 8151484): the bench's
   `case=burst` went from 318.33 (bench of a7654b8) to 253.18 cycles a
   subcarrier-symbol and `case=config_first` from 288.67 to 253.18. With
   `scripts/arrival_orders.py` on the benches of a7654b8 and 8151484, two
   channel packets between groups cost 1,056.0 cycles a group, down from
   1,609.4, and the headers of 1 to 6 blocks sent together give 252.96 to
-  253.18.
+  253.18. r29's sign-off run at 53349a1 gives 253.18 again in all three
+  runs.
 - **Interface timings** (from r27, RTL 8151484): the interface
   specification gives when `s_axis_tready` falls behind a waiting header
   (the header and at most four more beats), when `packet_error` rises (at
@@ -124,21 +129,25 @@ Closed before and met again in r29, with r29's figures above: the RTL
 proof, setup, hold and electrical in both modes at every corner, clock
 slew, the SRAM clock advance, the M8 and M9 power grid, the Vt mix, the
 four-state check and the views. A second synthesis, floorplan, power grid
-and scan from a fresh clone gave r29's databases byte for byte; later
-stages were not repeated.
+and scan from a fresh clone of fa5d871 (r31) gave r29's databases byte for
+byte; later stages were not repeated.
 
 Open:
 
 - **Hold margin for the top:** the least hold slack inside the block is
   3.1 ps at FF, timed only with the constraints' `BUFx4` on `clk`; the
   top's flat timing must check it (`doc/integration.rst`, section Clock).
+  It stays open because only the top's timing can close it (53349a1, r29
+  sign-off run).
 - **RTL proof:** 2,628 of 55,848 compare points, in the lanes' accumulators,
-  rest on 20,000 random cycles and are not proved.
+  rest on 20,000 random cycles and are not proved, because the sign-off
+  command's proof did not settle them (53349a1, r29 sign-off run).
 - **Mutants:** three survive (`g_lane[1].u_lane.command_antenna_q[2]`
   inverted, the reset value of `u_demap.level_valid_q` inverted, and
   `u_demap.dm_valid` inverted as the enable of `held_pair_q`). The bars
   of 26 of 30 and 14 of 20 are met, and `tests/README.rst` gives for each
-  the reason no input exposes it, without a proof from the tool.
+  the reason no input exposes it, without a proof from the tool
+  (53349a1, r29 sign-off run). No test that kills them was found.
 - **Eight blocks' headers together** reach 254.32 to 261.30 cycles a
   subcarrier-symbol (`scripts/arrival_orders.py`, bench of 8151484),
   because their headers wait for slots still in use, as the interface
@@ -152,19 +161,26 @@ Open:
   on the first job's terms reads stale terms of pair 0 in the first pass
   only, and the RTL assertion is what stops it.
 - **The ingress job store's spare word** may never be written (design
-  review finding 29); it costs at most 15 flops and was left.
+  review finding 29); it costs at most 15 flops and was left, because an
+  RTL change needs a new layout run (`case=full_queue` with the limit
+  raised, bench built from 9dc85d5 on a scratch copy of the RTL).
 - **Documented bounds rest on measurement and reading:** the term unit's
   job lengths and the 68-cycle bound of `packet_error` come from the
-  bench's cases and a reading of the RTL, not from a proof.
+  bench's cases and a reading of the RTL, not from a proof, since no
+  formal tool was run on them (instrumented bench on 8151484, not
+  committed).
 - **Non-leaf clock nets:** the trunk's nets lie on M6 and M7 but for 0.53
   to 1.42 um a net of pin access on M3 to M5; the other 52 clock nets that
   clock no register carry up to 8.67 um a net below M6
-  (`clknet_3_4_0_clk_split15`; r27: 8.17 um).
+  (`clknet_3_4_0_clk_split15`; r27: 8.17 um; eb39d59, r29,
+  `scripts/clock_layers.py`). The flow has no rule for them and the clock
+  checks pass, so no work was done on them.
 - **Incremental global routing** stopped twice with GRT-0229 in r14; global
   route repairs in one round with a fresh route instead, and the cause is
-  not found.
+  not found. It was not looked at again, since the fresh route serves.
 - **The packed-array rename** of the lanes' two-element registers stands in
-  the final stage, not in synthesis.
+  the final stage, not in synthesis. It was not moved, since the stage
+  serves and a move would change the netlist that every check reads.
 - **Not run or only partly run:** No release run was made on r29: from an
   empty build it takes the whole flow and sign-off, about four hours,
   which did not fit the session after r29. Release 1.2 (r26) remains the
