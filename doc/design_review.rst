@@ -159,7 +159,7 @@ it.
    * - 27
      - "Every arrival order" does not hold for a channel or configuration packet of a slot that still has groups running, which waits for their last LLR.
      - low
-     - The Throughput section limits the claim to packets of slots without running groups.
+     - The Throughput section names time order the worst only among the orders in which no channel or configuration packet waits for its slot.
      - ``scripts/arrival_orders.py`` with the bench of 8151484: with the headers of eight blocks sent together, every slot is sent again while the groups of the batch before still run, and the figure is 254.32 to 261.30 cycles a subcarrier-symbol; with three or six blocks it is 252.96 to 253.18.
    * - 28
      - The Throughput section subtracted 128 multiplies for the last update, where it is 64, and 2,048 less 128 does not give 992 cycles a group.

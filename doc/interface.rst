@@ -130,8 +130,9 @@ Gram frame that goes ahead of it has run (64 cycles), its residual half is
 loaded from its symbol buffer, its slot has no Gram or configuration job
 waiting and the reciprocal of pair 0 of its slot is stored, and an output
 buffer is free. A group that finds the lanes idle and the terms of its slot
-stored starts 44 cycles after the last beat of its fourth symbol packet, or
-of the one with the close flag, is taken. The lengths of Gram and
+stored starts 43 cycles after the last beat of its fourth symbol packet, or
+of the one with the close flag, is taken, so that its first LLR beat leaves
+1,071 cycles after that beat. The lengths of Gram and
 configuration jobs are given in the specification (section Gram frame).
 
 An LLR is the max-log value of equation 5 of the reference divided by 8,

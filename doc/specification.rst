@@ -32,16 +32,17 @@ The carrier has 273 resource blocks, so nine of the 24 detectors carry 12.
 Eight layers need a double-symbol DMRS (3GPP TS 38.211, section 6.4.1.1.3),
 so a slot carries at most 12 data symbols. The busiest detector has
 12 x 12 x 12 = 1,728 subcarrier-symbols in each 0.5 ms slot of 500,000
-cycles, which allows 289 cycles each. The worst arrival order is time
+cycles, which allows 289 cycles each. Of the arrival orders in which no
+channel or configuration packet waits for its slot, the worst is time
 order, in which 12 resource blocks rotate through 8 channel slots and every
 block's channel is loaded and its Gram frame run once a symbol. One block
 and symbol is then three groups and one Gram frame, 3 x 992 + 64 = 3,040
 cycles for 12 subcarrier-symbols, or 253.3 cycles each.
 
-The order of the blocks' channel, configuration and symbol packets does
-not change this figure, as long as no channel or configuration packet is
-sent for a slot whose groups have not yet given their last LLR, since such
-a packet waits (interface specification, Outcomes). Gram and configuration
+A channel or configuration packet sent for a slot whose groups have not
+yet given their last LLR waits (interface specification, Outcomes), and
+with the 8 channel slots such waits raise the figure when the headers of
+eight blocks are sent together (design review, finding 27). Gram and configuration
 jobs wait in a term queue of their own, so a job that waits for the term
 unit never holds up a group of another slot. A Gram frame costs the lanes
 64 cycles and a configuration costs them none, because its terms are

@@ -87,12 +87,12 @@ grouped them by the pin they end on:
 
 .. table:: Endpoints with less than 10 ps of hold slack at FF, r14's tree
 
-   ========================  ==============  ===========
-   endpoint                  slack < 0       0 to 10 ps
-   ========================  ==============  ===========
-   scan input (SI) of a flop 1,229           6,402
-   data input (D) of a flop  71              172
-   ========================  ==============  ===========
+   ==========================  ==============  ===========
+   endpoint                    slack < 0       0 to 10 ps
+   ==========================  ==============  ===========
+   scan input (SI) of a flop   1,229           6,402
+   data input (D) of a flop    71              172
+   ==========================  ==============  ===========
 
 (384 more came from input ports, whose budgets the probe did not set up
 as the stage does.) Nearly all are scan inputs: each chain runs from a

@@ -1,5 +1,5 @@
 Run r21: ``make signoff`` from a clean checkout, with the SRAM advance set in the ECO
-====================================================================================
+=====================================================================================
 
 r21 is ``make signoff NUM_THREADS=8 ROUTE_THREADS=14``, started at
 22:59:08 UTC from a fresh clone of a0b38ce into an empty build folder

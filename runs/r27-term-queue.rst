@@ -74,18 +74,18 @@ and cycles a subcarrier-symbol for the workload's loads with the headers of
 several blocks sent together, block by block (configuration then channel,
 or channel then configuration) or kind by kind:
 
-=================================  =======  =======  =======  =======
-order, 8151484 (a7654b8)           1        3        6        8
-=================================  =======  =======  =======  =======
-configuration, channel by block    253.18   253.18   252.96   254.32
-                                   (253.18) (303.56) (311.06) (308.71)
-channel, configuration by block    253.18   253.18   253.18   254.77
-                                   (300.16) (316.92) (311.87) (305.85)
-all configurations first           253.18   253.18   252.96   261.30
-                                   (253.18) (287.48) (297.33) (298.51)
-all channel packets first          253.18   253.18   252.96   256.43
-                                   (300.16) (313.96) (310.41) (304.79)
-=================================  =======  =======  =======  =======
+=================================  ========  ========  ========  ========
+order, 8151484 (a7654b8)           1         3         6         8
+=================================  ========  ========  ========  ========
+configuration, channel by block    253.18    253.18    252.96    254.32
+                                   (253.18)  (303.56)  (311.06)  (308.71)
+channel, configuration by block    253.18    253.18    253.18    254.77
+                                   (300.16)  (316.92)  (311.87)  (305.85)
+all configurations first           253.18    253.18    252.96    261.30
+                                   (253.18)  (287.48)  (297.33)  (298.51)
+all channel packets first          253.18    253.18    252.96    256.43
+                                   (300.16)  (313.96)  (310.41)  (304.79)
+=================================  ========  ========  ========  ========
 
 With eight blocks together every slot is sent again while the groups of
 the batch before still use it, and that header waits for their last LLR as
@@ -259,8 +259,8 @@ the sign-off run that did not fit the time left.
 What this run does not show
 ---------------------------
 
-- The interface's LLR latency (1,028 and 44 cycles), the term unit's job
-  lengths and ``term_ready[0]`` (60 and 41 cycles) and the measured
+- The interface's LLR latency, the term unit's job lengths and
+  ``term_ready[0]`` and the measured
   ``packet_error`` delays come from an instrumented copy of the bench on
   8151484, run in a scratch folder over the bench's cases and not
   committed; the 68-cycle bound of ``packet_error`` and the job-length

@@ -113,17 +113,17 @@ Closed by r29 (`runs/r29-carry-trees.rst`):
   1,609.4, and the headers of 1 to 6 blocks sent together give 252.96 to
   253.18. r29's sign-off run at 53349a1 gives 253.18 again in all three
   runs.
-- **Interface timings** (from r27, RTL 8151484): the interface
-  specification gives when `s_axis_tready` falls behind a waiting header
-  (the header and at most four more beats), when `packet_error` rises (at
-  most 68 cycles after the beat that shows the drop, once the packets ahead
-  are taken) and the LLR latency (1,028 cycles from a group's start, 44
-  from the last beat to the start when the lanes are idle). The
-  specification gives the lengths of the term unit's jobs and when
-  `term_ready[0]` rises (60 cycles after `term_start` for a Gram job, 41
-  for a configuration job). These figures were measured on 8151484 with an
-  instrumented copy of the bench, in a scratch folder and not committed,
-  over the bench's cases, and the bounds were read from the RTL.
+- **Interface timings** (RTL 8151484): the interface specification gives
+  when `s_axis_tready` falls behind a waiting header, when `packet_error`
+  rises and the LLR latency, both from a group's start and from its closing
+  beat when the lanes are idle. The specification gives the lengths of the
+  term unit's jobs and when `term_ready[0]` rises. These figures were
+  measured with an instrumented copy of the bench, in a scratch folder and
+  not committed, over the bench's cases, and the bounds were read from the
+  RTL. The latency from the closing beat was measured with a scratch case
+  of its own: on idle lanes, eight groups of one to four symbol packets,
+  each after its slot's channel and 1,000 idle cycles, all gave the same
+  figures.
 
 Closed before and met again in r29, with r29's figures above: the RTL
 proof, setup, hold and electrical in both modes at every corner, clock
