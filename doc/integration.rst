@@ -142,11 +142,30 @@ the term SRAM from 211.4 to 215.1 ps by changing its delay buffer from SLVT
 to LVT, and left the latest, lane 1's residual SRAM, at 226.6 ps.
 
 The least hold slack inside the block in r29's sign-off run is 3.1 ps at FF,
-with the constraints' ``BUFx4`` driving ``clk``. A top that drives ``clk``
-with another slew moves the tree's arrivals, and its branches need not move
-alike, so hold inside the block should be checked in the top's flat timing
-with the block's netlist and SPEF. The block was timed with no other driver
-on ``clk``.
+with the constraints' ``BUFx4`` driving ``clk``. ``make clock-driver``
+(``scripts/clock_driver.tcl``, run r33) timed r29's final database and
+SPEF in ``func`` with four drivers on ``clk``, one session each, and moves
+the mean arrival but none of the worst slacks inside the block:
+
+.. table:: r29 with other drivers on ``clk`` (run r33)
+
+   ==========  ===============  ===============  =================  ================
+   driver      mean, SS and FF  setup at SS      hold at FF         hold under 5 ps
+   ==========  ===============  ===============  =================  ================
+   BUFx2       302.8, 215.2 ps  3.24 ps          3.06 ps            18 endpoints
+   BUFx4       298.0, 212.9 ps  3.24 ps          3.06 ps            18 endpoints
+   BUFx8       294.7, 211.3 ps  3.24 ps          3.06 ps            18 endpoints
+   BUFx24      292.7, 210.4 ps  3.24 ps          3.06 ps            18 endpoints
+   ==========  ===============  ===============  =================  ================
+
+Hold at SS is 24.95 ps with each driver, and setup at FF 264.2 to 265.6 ps.
+The worst hold path at FF runs from ``u_demap.u_weight.item_q[224]``
+through one inverter to ``item_q[348]``, whose clock comes through another
+leaf buffer and clock gate and arrives 36 ps later. The ``clk`` pin drives
+one trunk buffer, so a driver changes that buffer's delay and every branch
+alike. The top's flat timing adds its own extraction and coupling
+near the block's edge, which this run does not show, so the 3.1 ps should
+still be checked there with the block's netlist and SPEF.
 
 Reset
 -----

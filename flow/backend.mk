@@ -81,6 +81,17 @@ check-vt: $(CHECK_DB)
 	@mkdir -p $(CHECKS)/logs $(CHECKS)/reports
 	BUILD_DIR=$(CHECKS) DB=$(CHECK_DB) REPORT=$(CHECKS)/reports/vt_mix.rpt timeout 3600 openroad -no_init -exit scripts/check_vt.tcl 2>&1 | tee $(CHECKS)/logs/check_vt.log
 
+# Not a check: the block timed with other drivers on clk, one session each,
+# for the integration notes. Every session must end with status 0.
+CLOCK_DRIVERS ?= BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx24_ASAP7_75t_R
+
+.PHONY: clock-driver
+clock-driver: $(CHECK_DB) $(CHECK_SPEF)
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/reports
+	for corner in ss ff; do for driver in $(CLOCK_DRIVERS); do echo $$corner $$driver; done; done | \
+	    xargs -P 4 -n 2 sh -c 'CORNER=$$0 DRIVER=$$1 DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) REPORT=$(CHECKS)/reports/clock_driver_$$0_$$1.rpt timeout 1800 openroad -no_init -threads 1 -exit scripts/clock_driver.tcl > $(CHECKS)/logs/clock_driver_$$0_$$1.log 2>&1 || { echo "clock-driver: $$0 $$1 failed"; exit 255; }'
+	for corner in ss ff; do for driver in $(CLOCK_DRIVERS); do sed -n '1p;4,7p' $(CHECKS)/reports/clock_driver_$${corner}_$$driver.rpt; done; done
+
 $(CELL_MODELS): scripts/cell_models.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $@
