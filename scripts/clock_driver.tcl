@@ -1,12 +1,8 @@
 # usage: CORNER=ss|ff DRIVER=CELL [DB=...] [SPEF=...] [REPORT=...]
 #        openroad -no_init -exit scripts/clock_driver.tcl
 #
-# Times the block in functional mode at one corner with DRIVER driving the
-# clk port in place of the constraints' BUFx4, and prints the clock's mean
-# arrival at the registers, the worst setup and hold slack and the number
-# of endpoints with less than 5 ps of hold slack. One session a driver, so
-# that the port budgets, which count from the mean arrival, follow it.
-# doc/integration.rst (section Clock) names the run that made its figures.
+# One session a driver, so that the port budgets, which count from the mean
+# clock arrival, follow it.
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
