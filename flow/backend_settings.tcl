@@ -78,11 +78,13 @@ set layer_adjustment 0.25
 set detail_route_iterations 64
 
 # The ECO on extracted parasitics keeps 15% of slew and capacitance in hand
-# and a few ps of setup and hold. Register clock pins over 55 ps at SS get
-# a clock buffer of their own.
+# and a few ps of setup. Hold keeps 10 ps, since the top's flat timing can
+# read hold inside a block 4 to 6 ps worse than the block's own, and the top
+# can't repair inside it. Register clock pins over 55 ps at SS get a clock
+# buffer of their own.
 set eco_electrical_margin 15
 set eco_setup_margin 3
-set eco_hold_margin 3
+set eco_hold_margin 10
 set eco_clock_slew 55
 set eco_clock_span 20
 # Input pins still over the slew limit after the ECO's repair_design get a
