@@ -167,7 +167,7 @@ it.
      - Corrected to 64: 1,984 multiplies at 8 a cycle, 248 cycles a subcarrier-symbol.
      - None needed.
    * - 29
-     - The ingress job store holds 16 words but takes a job only while it holds fewer than 15. The spare word covers a job in the pending register, which is needed only if two jobs can be closed in consecutive cycles. That was not worked out, so the word may never be written.
+     - The ingress job store holds 16 words but takes a job only while it holds fewer than 15. The allowance covers a job in the pending register, which is needed only if two jobs can be closed in consecutive cycles.
      - low
-     - No change. The queue holds the 16 jobs that the interface gives, counting the head register, and the spare word costs 15 flops at most.
-     - ``case=full_queue`` with the limit raised to 16 words in a scratch copy of the RTL: the input waits two beats later (beat 1,740) and every LLR matches. Not built into a layout.
+     - No change. The parser is in its HEADER state with no group open in the cycle after each job. In that state it pushes a job only to close an open group, and the CONFIG, CHANNEL_DONE and CLOSE states that push the others are at least one cycle away, so two jobs are at least two cycles apart and the store never holds more than 15. Its pointers wrap at 16, so every word is written in turn. The queue holds the 16 jobs that the interface gives, counting the head register. A 15-word ring would save 15 flops and need pointers that wrap at 15.
+     - A probe of a scratch bench build (RTL of 8151484) over the bench's cases: jobs at least 2 cycles apart, at most 15 words held (``case=full_queue``) and all 16 words written (``burst``, ``config_first``, ``full_queue``, ``workload``).

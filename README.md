@@ -160,10 +160,6 @@ Open:
   checks the LLRs of a slot's second configuration weakly: a group started
   on the first job's terms reads stale terms of pair 0 in the first pass
   only, and the RTL assertion is what stops it.
-- **The ingress job store's spare word** may never be written (design
-  review finding 29); it costs at most 15 flops and was left, because an
-  RTL change needs a new layout run (`case=full_queue` with the limit
-  raised, bench built from 9dc85d5 on a scratch copy of the RTL).
 - **Documented bounds rest on measurement and reading:** the term unit's
   job lengths and the 68-cycle bound of `packet_error` come from the
   bench's cases and a reading of the RTL, not from a proof, since no
