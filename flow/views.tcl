@@ -70,13 +70,14 @@ if {$corner eq "ss"} {
 }
 read_spef $build_dir/final.spef
 
-# The timing model takes the constraints without the driving cells: the
-# clock port's driver would be counted into every arc, and the top drives
-# the block with its own cells.
+# The timing model takes the constraints without the driving cells and
+# loads. The clock port's driver would be counted into every arc, and an
+# output's load would be added to the load that indexes its table: r29's
+# models gave m_axis_tvalid 28 ps too much clock-to-output at 10 fF.
 set constraints $build_dir/final_views.sdc
 set kept {}
 foreach line [split [read_text constraints/func.sdc] \n] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
+    if {![regexp {^\s*(set_driving_cell|set_load)\M} $line]} {
         lappend kept $line
     }
 }
