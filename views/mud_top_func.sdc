@@ -25,33 +25,33 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # port budgets count from the clock pin of the register nearest the
-# mean clock arrival at SS, 298.0 ps
+# mean clock arrival at SS, 298.1 ps
 
 # ingress
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 400 $ingress_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 $ingress_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 400 [get_ports s_axis_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 [get_ports s_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 400 $ingress_inputs
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 $ingress_inputs
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 400 [get_ports s_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 [get_ports s_axis_tready]
 
 # egress
 set egress_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 500 $egress_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 $egress_outputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 500 [get_ports m_axis_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 [get_ports m_axis_tready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 500 $egress_outputs
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 $egress_outputs
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 500 [get_ports m_axis_tready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 [get_ports m_axis_tready]
 
 # status and scan ports
 set other_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set other_outputs [get_ports {packet_error scan_out[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 500 $other_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 $other_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 500 $other_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 $other_outputs
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 500 $other_inputs
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 $other_inputs
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 500 $other_outputs
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 $other_outputs
 
 # reset
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -max 500 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_ingress.symbol_half[41]$_SDFF_PP0_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -max 500 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.delta_q[1][31]$_DFF_P_/CLK}] -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only enters the two-flop synchronizer, so its
 # setup check is replaced by a bound on the wire to the first stage. The
 # input delay counts from the mean clock arrival (400 to 500 ps at SS),

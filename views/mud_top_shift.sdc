@@ -25,7 +25,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfi
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 # port budgets count from the clock pin of the ungated register
-# nearest the mean clock arrival at SS, 298.0 ps, since OpenSTA passes
+# nearest the mean clock arrival at SS, 298.1 ps, since OpenSTA passes
 # no edge through a clock gate that scan_en holds open
 
 # every port but the reset has the tester's budget
