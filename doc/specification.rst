@@ -803,8 +803,8 @@ behind it, where most pins of its nets lie, and the long wire
 lies on the path with less slack. Legalization then places each moved
 register beside its driver.
 
-As built in run r29 (``runs/r29-carry-trees.rst``), with the netlist of
-152,330 cells and 18,040 flops: utilization 53.25% at the floorplan and 57%
+As built in run r35 (``runs/r35-hold-margin.rst``), with the netlist of
+152,320 cells and 18,040 flops: utilization 53.25% at the floorplan and 57%
 after global route, the macros at the places above, and the grid as in
 the table. Every check of ``make check-floorplan`` passes.
 
@@ -897,3 +897,31 @@ feeds) carry up to 8.1 um a net below M6, at their pins and around the
 grid's via stacks. In run r26, ``scripts/clock_layers.py`` on the final
 DEF finds the trunk and port nets with 0.17 to 0.77 um a net below M6, and
 the other 51 nets that clock no register with up to 6.5 um.
+
+Timing repair
+-------------
+
+Each stage after placement repairs setup at SS and hold at FF with a
+margin of its own, on top of the constraints' 30 ps of setup and 10 ps of
+hold uncertainty. Placement repairs setup alone, without a margin.
+
+.. table:: Repair margins
+
+   ===============  =====================================  ==========  =========  ===================
+   stage            parasitics                             setup (ps)  hold (ps)  slew, capacitance
+   ===============  =====================================  ==========  =========  ===================
+   clock tree       placement estimate                     10          10         limits
+   global route     routed estimate                        5           10         20% in hand
+   routed ECO       extraction, new nets on placement      3           10         15% in hand
+   ===============  =====================================  ==========  =========  ===================
+
+The routed ECO keeps 10 ps of hold because the top's flat timing can read
+hold inside a block 4 to 6 ps worse than the block's own timing, and the
+top can't repair inside the block. Its setup margin is small because each
+round judges its new nets on placement estimates and the next round
+repairs again on the extraction.
+
+As built in run r35 (``runs/r35-hold-margin.rst``): the routed ECO's first
+round found 430 endpoints under 10 ps of hold at FF and inserted 68 hold
+buffers, its second round 7 more, and sign-off reads hold +9.8 ps at FF and
+setup +3.66 ps at SS.
