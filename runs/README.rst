@@ -44,9 +44,9 @@ reached. Records of the runs that decided something are beside this file.
    r31  fa5d871  scan             \-        \-        \-    \-        \-      \-          ``r29-carry-trees``
    r32  2cfd264  placement        \-        \-        \-    \-        \-      \-          ``r35-hold-margin``
    r33  e0013db  timing study     +3.24     0         +3.1  \-        \-      \-          ``r35-hold-margin``
-   r34  2cfd264  hold trial       +3.24     \-        +10   \-        \-      \-          ``r35-hold-margin``
+   r34  d755805  hold trial       +3.24     \-        +10   \-        \-      \-          ``r35-hold-margin``
    r35  5209036  sign-off run     +3.66     0         +9.8  0         0       22,659      ``r35-hold-margin``
-   r36  5209036  timing study     +3.66     0         +9.8  \-        \-      \-          ``r35-hold-margin``
+   r36  6ceb39b  timing study     +3.66     0         +9.8  \-        \-      \-          ``r35-hold-margin``
    ===  =======  ===============  ========  ========  ====  ========  ======  ==========  ==========================
 
 Runs r07 to r09 were made with versions of the scripts between commits
@@ -185,7 +185,8 @@ from an empty build folder, stopped in the clock tree stage, whose
 databases to placement equal r29's byte for byte. r33 and r36 time the
 final databases of r29 and r35 with four drivers on ``clk``
 (``make clock-driver``). r34 is a scratch hold repair on r29's final
-database at margins of 8 to 13 ps, with placement estimates for the new
+database, run beside d755805 with a script that was not committed, at
+margins of 8 to 13 ps, with placement estimates for the new
 nets; its row gives the 10 ps trial. r35 ran the flow of 071e29a from the
 clock tree on, on a copy of r29's build, with the views of 0263169, and
 ``make signoff`` at 5209036. Its row gives sign-off's figures.

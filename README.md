@@ -127,8 +127,9 @@ byte, and r35's clock tree, global route and detailed route equal r29's.
 
 Open:
 
-- **Hold at the top:** the block's 9.8 ps at FF has not been timed in a
-  top's flat timing, which only the top can run.
+- **Hold at the top:** the block's 9.8 ps at FF (5209036, r35 sign-off
+  run) has not been timed in a top's flat timing, which only the top can
+  run.
 - **RTL proof:** 2,628 of 55,848 compare points, in the lanes' accumulators,
   rest on 20,000 random cycles and are not proved, because the sign-off
   command's proof did not settle them (5209036, r35 sign-off run).
@@ -152,14 +153,18 @@ Open:
   the head of the queue (design review finding 23). `config_twice` alone
   checks the LLRs of a slot's second configuration weakly: a group started
   on the first job's terms reads stale terms of pair 0 in the first pass
-  only, and the RTL assertion is what stops it.
+  only, and the RTL assertion is what stops it. Both cases are those of
+  9dc85d5 and pass in r35's sign-off run at 5209036.
 - **Documented bounds rest on measurement and reading:** the term unit's
   job lengths and the 68-cycle bound of `packet_error` come from the
-  bench's cases and a reading of the RTL, not from a proof.
+  bench's cases and a reading of the RTL, not from a proof (instrumented
+  bench on 8151484, not committed), since no formal tool was run on them.
 - **Models carry no derate:** the Liberty models have no OCV derate and no
   input driver, so they overstate every port's setup and hold margin
-  against sign-off (`doc/integration.rst`, section Port timing). The top
-  must time the ports with the netlist and SPEF.
+  against sign-off (`doc/integration.rst`, section Port timing;
+  `port_timing.py --signoff` of a37f735 on r35's views of 5209036 and its
+  sign-off run). OpenROAD's model writer takes no derate, so the top must
+  time the ports with the netlist and SPEF.
 - **Non-leaf clock nets:** the trunk's nets lie on M6 and M7 but for 0.53
   to 1.42 um a net of pin access on M3 to M5; the other 52 clock nets that
   clock no register carry up to 8.67 um a net below M6
@@ -167,14 +172,16 @@ Open:
   The flow has no rule for them and the clock checks pass, so no work was
   done on them.
 - **An unused setting:** `flow/backend_settings.tcl` sets `setup_margin`,
-  which no stage reads. The file is an input of every stage from the clock
-  tree on, so it is left until the next layout run.
+  which no stage reads (071e29a, found by reading the flow). The file is an
+  input of every stage from the clock tree on, so it is left until the
+  next layout run.
 - **Incremental global routing** stopped twice with GRT-0229 in r14; global
-  route repairs in one round with a fresh route instead, and the cause is
-  not found.
+  route repairs in one round with a fresh route instead (071e29a, r35), and
+  the cause is not found, since it was not looked at again.
 - **The packed-array rename** of the lanes' two-element registers stands in
-  the final stage, not in synthesis. It was not moved, since the stage
-  serves and a move would change the netlist that every check reads.
+  the final stage (`flow/final.tcl`, 071e29a, r35), not in synthesis. It
+  was not moved, since the stage serves and a move would change the
+  netlist that every check reads.
 - **Not run or only partly run:** r35 was not built from an empty folder: its stages to placement are r29's, repeated byte for byte
   by r32, and the routed ECO and later stages ran once. Sign-off's DRC
   judges 107 of the die's 532 windows, as configured. Power and IR drop are
